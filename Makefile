@@ -16,9 +16,10 @@ include checks/flat.mk
 # Each run empties its own folder, so every one has an --out of its own.
 SIGNOFF_OUT := build/signoff
 
+# Coverage runs in CI from RTL freeze on.
 .PHONY: ci-function-top ci-function-tile signoff-tile signoff-top signoff
 ci-function-top:
-	signoff run signoff/whitby_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/whitby_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-function-tile:
 	signoff run signoff/whitby_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile

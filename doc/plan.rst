@@ -620,3 +620,13 @@ RVT, and SLVT is used only where a path needs it. The lookup, the accumulate
 and the activation hop will pull toward SLVT, and a recovery step after
 routing swaps cells back to RVT or LVT where slack allows. Leakage is reported
 at TT before and after that step as an estimate.
+
+16. RTL Freeze
+==============
+
+The RTL is frozen at commit ``f83d6df``, the last change to ``rtl/``, with
+ROWS = 5. The frozen tile measures 50.22 x 112.86 um (5,667.8 um2), and its
+27,586 placed cells cover 4,070.6 um2, 72.8% of the core, in the signed-off
+run signoff-tile-3. From the freeze on, every change to ``rtl/`` names the
+report, the review finding or the failing test that calls for it, and CI runs
+the coverage check with the bench.

@@ -89,15 +89,57 @@ if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} 
   global_connect
 }
 
-# ---------------------------------------------------------------- route
-# The router runs again only after a change of cells. A route that needed
-# no repair keeps its wires and its figure, since a run over the whole
-# strip takes most of an hour and its last stubborn iterations over ten
-# minutes each.
+# ---------------------------------------------------------------- router markers
+# The detailed route stops after a fixed number of iterations. Every signal
+# net named by one of its remaining markers loses its wires here and is
+# routed again on its global-route guides, with the wires around it in place.
 set previous [open $::env(ROUTE_SUMMARY)]
 regexp {router violations\s+(\d+)} [read $previous] -> violations
 close $previous
-if {$repaired > 0} {
+set marked {}
+if {$violations > 0} {
+  set report [open $::env(ROUTE_DRC)]
+  set markers 0
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "router marker names net $name, which the database does not hold"
+          }
+          if {[$net getSigType] ni {POWER GROUND}} {
+            dict set marked $name $net
+          }
+        }
+      }
+    }
+  }
+  close $report
+  if {$markers != $violations} {
+    error "the router's report lists $markers markers, its summary $violations"
+  }
+  if {[dict size $marked] == 0} {
+    error "none of the $violations router markers names a signal net"
+  }
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched $name $net
+  }
+  puts "ECO: [dict size $marked] nets named by $violations router markers routed again: [dict keys $marked]"
+}
+
+# ---------------------------------------------------------------- route
+# The router runs again only after a change of cells or wires. A route that
+# needed neither keeps its wires and its figure, since a run over the whole
+# strip takes over an hour.
+if {$repaired > 0 || [dict size $marked] > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
     -output_drc $reports/5_3_eco_drc.rpt
@@ -109,6 +151,7 @@ puts $file [format "%-28s %10.1f ps" "setup WNS before" $setup_before]
 puts $file [format "%-28s %10.1f ps" "hold WNS before" $hold_before]
 puts $file [format "%-28s %10d" "cells changed" $repaired]
 puts $file [format "%-28s %10d" "nets routed again" [dict size $touched]]
+puts $file [format "%-28s %10d" "nets on router markers" [dict size $marked]]
 puts $file [format "%-28s %10d" "router violations" $violations]
 close $file
 

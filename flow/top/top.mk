@@ -66,7 +66,10 @@ TOP_SCAN_RING_CHAINS := 2
 TOP_GRT_ADJUSTMENT   := 0.25
 TOP_GRT_SETUP_MARGIN := 10
 TOP_GRT_HOLD_MARGIN  := 10
-TOP_DRT_END_ITERATION := 64
+TOP_DRT_END_ITERATION := 30
+# The strip's detailed route is the longest step, and runs at a thread count
+# of its own, pinned so that its result repeats.
+TOP_ROUTE_THREADS    := 12
 
 # ECO on the routed top: the hold margin covers the tiles' own figure read
 # flat, which lies a few ps below the one in their Liberty
@@ -102,7 +105,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/stitch.stamp,\
 $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
   flow/top/grt.tcl flow/top/timing.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN)))
-$(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION)))
+$(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
   flow/top/eco.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
@@ -184,7 +187,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/4_3_stitch.odb
 	@cat $(TOP_REPORTS)/5_1_grt_summary.txt
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/5_1_grt.odb
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_1_grt.odb OUTPUT=$@ DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
+	$(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) INPUT=$(TOP_BUILD)/5_1_grt.odb OUTPUT=$@ DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
 	  $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
 	@cat $(TOP_REPORTS)/5_2_route_summary.txt
 
@@ -218,7 +221,7 @@ $(TOP_BUILD)/5_2_route_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_2_rout
 # database, on the extracted parasitics.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_route_SS.spef
 	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb SPEF_PREFIX=$(TOP_BUILD)/5_2_route OUTPUT=$@ \
-	  ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt \
+	  ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt ROUTE_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
 	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
 	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 	@cat $(TOP_REPORTS)/5_3_eco_summary.txt
