@@ -124,11 +124,85 @@ check-floorplan-top-negative: check-floorplan-tile $(CHECK_TOP_DB)
 	  $(FLOORPLAN) --db $(CHECK_TOP_DB) --level top --macro-chains $(CHECKS)/floorplan_tile.txt \
 	  --report $(CHECKS)/floorplan_top_negative.txt TOP_CHANNEL_UM=$(TOP_CHANNEL_UM)
 
+# ---------------------------------------------------------------- clock tree
+# Limits on the top's clk tree, at SS and at FF. A tile whose clock pin
+# arrives off the others moves its weight and result ports by as much
+# against their budgets, which keep only about 10 ps for the wire from the
+# top's pins, so the pins may spread by 2% of the period. The top's own
+# registers must lie within 30 ps of the tiles' registers, the window that
+# sign-off gives port registers around their mean on ASAP7.
+CLOCK_TREE_SPREAD_PS := 20
+CLOCK_TREE_MATCH_PS  := 30
+CLOCK_TREE_TIMEOUT   := 1800
+
+# The top's final database with its SPEF per corner beside it
+# (PREFIX_CORNER.spef), and for development the globally routed one
+CLOCK_TREE_TOP_DB      ?= $(or $(TOP_FINAL),build/whitby_top/6_final.odb)
+CLOCK_TREE_ESTIMATE_DB ?= build/whitby_top/5_1_grt.odb
+CLOCK_TREE_NEGATIVE    := $(CHECKS)/clock_tree_negative
+
+CLOCK_TREE = env FLOW_DIR=$(FLOW_DIR) VTS="$(sort $(PLACE_VTS) $(TOP_PLACE_VTS))" THREADS=$(CHECK_THREADS) \
+  TIMEOUT=$(CLOCK_TREE_TIMEOUT) SPREAD_PS=$(CLOCK_TREE_SPREAD_PS) MATCH_PS=$(CLOCK_TREE_MATCH_PS) CORNERS="SS FF" \
+  PACKAGE=rtl/whitby_pkg.sv TOP_SDC=constraints/whitby_top_func.sdc TILE_SDC=constraints/whitby_tile_func.sdc \
+  TILE_DB=$(TILE_FINAL) TILE_SPEF_PREFIX=$(basename $(TILE_FINAL)) TILE_LEF=$(CHECK_TOP_TILE_LEF) \
+  TILE_LIB_PREFIX=$(TILE_BUILD)/whitby_tile
+clock_tree_out = $(CHECKS)/clock_tree_$(notdir $(basename $(1)))
+
+.PHONY: check-clock-tree check-clock-tree-estimate check-clock-tree-negative
+check-clock-tree:
+	$(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_TOP_DB) TOP_SPEF_PREFIX=$(basename $(CLOCK_TREE_TOP_DB)) \
+	  OUT=$(call clock_tree_out,$(CLOCK_TREE_TOP_DB)) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# Top wires estimated from a global route: for development, never a sign-off result
+check-clock-tree-estimate:
+	$(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_ESTIMATE_DB) ESTIMATE=1 \
+	  OUT=$(call clock_tree_out,$(CLOCK_TREE_ESTIMATE_DB)) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# Scratch copies of the estimate's database, one with the trunk leaf of
+# tiles 6 and 7 swapped to a BUFx2 and one with the clock pin of tile 5 left
+# open, and SPEF files that annotate rst_n alone
+define CLOCK_TREE_FAULTS
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set leaf [$block findInst clock_4_7]
+set master [$leaf getMaster]
+$leaf setDoNotTouch 0
+$leaf swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+write_db $::env(FOLDER)/weak_leaf.odb
+$leaf swapMaster $master
+[[$block findInst {g_tile\[5\].u_tile}] findITerm clk] disconnect
+write_db $::env(FOLDER)/open_pin.odb
+
+foreach corner {SS FF} {
+  set source [open $::env(TILE_SPEF)_$corner.spef]
+  set bare [open $::env(FOLDER)/bare_$corner.spef w]
+  while {[gets $source line] >= 0 && $line ne "*NAME_MAP"} {
+    puts $bare [regsub {^\*DESIGN .*} $line {*DESIGN "whitby_top"}]
+  }
+  puts $bare "*D_NET rst_n 0.001\n*END"
+  close $source
+  close $bare
+}
+endef
+
+$(CLOCK_TREE_NEGATIVE):
+	mkdir -p $@
+
+check-clock-tree-negative: | $(CLOCK_TREE_NEGATIVE)
+	$(file >$(CLOCK_TREE_NEGATIVE)/faults.tcl,$(value CLOCK_TREE_FAULTS))
+	INPUT=$(CLOCK_TREE_ESTIMATE_DB) TILE_SPEF=$(basename $(TILE_FINAL)) FOLDER=$(CLOCK_TREE_NEGATIVE) \
+	  $(CHECK_OPENROAD) $(CLOCK_TREE_NEGATIVE)/faults.tcl \
+	  > $(CLOCK_TREE_NEGATIVE)/faults.log 2>&1
+	$(EXPECT_FAIL) tests/cases/clock_tree_faults.txt \
+	  $(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_ESTIMATE_DB) ESTIMATE=1 OUT=$(CLOCK_TREE_NEGATIVE) {} \
+	  $(CHECK_OPENROAD) checks/clock_tree.tcl
+
 # ---------------------------------------------------------------- groups
 .PHONY: checks checks-negative
 checks: check-scan-tile check-scan-top check-xcheck check-vt-tile check-vt-top \
-        check-leakage-tile check-leakage-top check-leakage-recovery check-floorplan-tile check-floorplan-top
+        check-leakage-tile check-leakage-top check-leakage-recovery check-floorplan-tile check-floorplan-top \
+        check-clock-tree
 checks-negative: check-scan-negative check-xcheck-negative check-vt-negative check-leakage-negative \
-                 check-floorplan-negative check-floorplan-top-negative
+                 check-floorplan-negative check-floorplan-top-negative check-clock-tree-negative
 
 CI_TARGETS += check-floorplan-tile check-floorplan-negative check-xcheck check-xcheck-negative
