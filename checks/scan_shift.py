@@ -120,6 +120,16 @@ with open(copy, "w") as file:
         for name, (msb, lsb) in module.ranges.items():
             if name not in module.directions:
                 file.write(f"  wire [{msb}:{lsb}] {name};\n")
+        # Icarus binds a net that is first seen in an assign only if it is
+        # declared, so every scalar net is declared ahead of the assigns.
+        scalars = set()
+        for left, right in module.assigns:
+            scalars.update(bit[1] for bit in left + right if bit[0] == "net")
+        for inst in module.instances:
+            for bits in inst.connections.values():
+                scalars.update(bit[1] for bit in bits or [] if bit[0] == "net")
+        for name in sorted(scalars - set(module.directions) - set(module.ranges)):
+            file.write(f"  wire {reference(('net', name))};\n")
         for left, right in module.assigns:
             file.write(f"  assign {expression(left)} = {expression(right)};\n")
         for inst in module.instances:
