@@ -14,6 +14,7 @@ from pathlib import Path
 # SS is judged for setup and hold, FF for hold.
 CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
 SECTIONS = ("hop", "stall", "hold_req", "cb_full")
+REFERENCE_CLOCKS = ("clk", "ring_clk")
 
 ESTIMATE_TCL = """\
 source $::env(FLOW_DIR)/common/platform.tcl
@@ -37,6 +38,29 @@ global_route -allow_congestion
 estimate_parasitics -global_routing -spef_file $::env(SPEF)
 """
 
+# The top as sign-off reads it, with the tiles by their views, which the
+# SDC's mean clock arrival skips as macros.
+REFERENCE_TCL = """\
+source $::env(FLOW_DIR)/common/platform.tcl
+set_thread_count $::env(THREADS)
+set corner $::env(CORNER)
+platform_read $corner $::env(VTS)
+read_lef $::env(TILE_LEF)
+read_liberty -corner $corner $::env(TILE_LIBERTY)
+read_verilog $::env(TOP_NETLIST)
+link_design whitby_top
+read_spef $::env(TOP_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set file [open $::env(REFERENCES) w]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  puts $file "$clock $pin"
+}
+close $file
+"""
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
@@ -45,6 +69,8 @@ def parse_arguments():
     parser.add_argument("--top-spef", required=True, help="prefix of PREFIX_CORNER.spef")
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--tile-spef", required=True, help="prefix of PREFIX_CORNER.spef")
+    parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--tile-liberty", required=True, help="prefix of PREFIX_CORNER.lib")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
@@ -85,17 +111,50 @@ def estimate_top(arguments, folder):
     return str(netlist), str(spef)
 
 
+def find_references(arguments, mode, corner, inputs, threads, folder):
+    """Writes the top's reference pin of each clock to references.txt; returns a problem or None."""
+    references = folder / "references.txt"
+    if references.exists():
+        references.unlink()
+    environment = dict(os.environ, FLOW_DIR=arguments.flow_dir, CORNER=corner, VTS=arguments.vts,
+                       THREADS=str(threads), TILE_LEF=inputs["tile LEF"],
+                       TILE_LIBERTY=inputs[f"tile Liberty {corner}"], TOP_NETLIST=inputs["top netlist"],
+                       TOP_SPEF=inputs[f"top SPEF {corner}"], SDC=inputs[f"SDC {mode}"], REFERENCES=str(references))
+    command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", str(Path(arguments.out) / "reference.tcl")]
+    with open(folder / "reference_log.txt", "w") as log:
+        try:
+            status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=arguments.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return f"the top's reference session timed out after {arguments.timeout} s"
+    if status or not references.exists():
+        return f"the top's reference session exited with {status} (see {folder}/reference_log.txt)"
+    found = set()
+    for line in references.read_text().splitlines():
+        words = line.split()
+        if len(words) != 2:
+            return f"unparsed line in {references}: {line}"
+        found.add(words[0])
+    for clock in REFERENCE_CLOCKS:
+        if clock not in found:
+            return f"the top picks no reference register for {clock} (see {folder}/reference_log.txt)"
+    return None
+
+
 def run_session(arguments, mode, corner, inputs, threads, tiles):
     folder = Path(arguments.out) / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     results = folder / "results.txt"
     if results.exists():
         results.unlink()
+    problem = find_references(arguments, mode, corner, inputs, threads, folder)
+    if problem:
+        return mode, corner, None, problem
     environment = dict(os.environ, FLOW_DIR=arguments.flow_dir, MODE=mode, CORNER=corner, REPORTS=str(folder),
                        VTS=arguments.vts, TILES=str(tiles), MAX_UNANNOTATED=str(arguments.max_unannotated),
                        TOP_NETLIST=inputs["top netlist"], TILE_NETLIST=inputs["tile netlist"],
                        TOP_SPEF=inputs[f"top SPEF {corner}"], TILE_SPEF=inputs[f"tile SPEF {corner}"],
-                       SDC=inputs[f"SDC {mode}"])
+                       SDC=inputs[f"SDC {mode}"], PORT_REFERENCES=str(folder / "references.txt"))
     command = ["sta", "-threads", str(threads), "-no_splash", "-exit", "checks/flat_timing.tcl"]
     with open(folder / "log.txt", "w") as log:
         try:
@@ -123,7 +182,7 @@ def judge_session(arguments, mode, corner, status, problem, tiles):
             problems.append(line[5:])
         elif key == "done" and len(words) == 1:
             done = True
-        elif key in ("worst", "internal") and len(words) == 5:
+        elif key in ("worst", "port", "internal") and len(words) == 5:
             worst[(key, words[1])] = (float(words[2]), words[3], words[4])
         elif key == "failing" and len(words) == 3:
             other[f"failing {words[1]}"] = int(words[2])
@@ -133,14 +192,17 @@ def judge_session(arguments, mode, corner, status, problem, tiles):
             other["annotation"] = tuple(int(word) for word in words[1:])
         elif key in ("tiles", "cells", "clashes") and len(words) == 2:
             other[key] = int(words[1])
-        elif key == "reference" and len(words) == 3:
-            other[f"reference {words[1]}"] = words[2]
+        elif key == "reference" and len(words) == 4 and words[1] in ("top", "flat"):
+            other[f"reference {words[1]} {words[2]}"] = words[3]
         else:
             problems.append(f"unparsed line in {results}: {line}")
     if problem is None and status != 0:
         problems.append(f"sta exited with {status} (see {folder}/log.txt)")
     if not done:
         problems.append(f"session did not finish (see {folder}/log.txt)")
+    for clock in REFERENCE_CLOCKS:
+        if done and f"reference top {clock}" not in other:
+            problems.append(f"no top reference for {clock} in {results}")
 
     def inside(pin, k):
         return pin.startswith(f"g_tile[{k}].u_tile/")
@@ -149,7 +211,7 @@ def judge_session(arguments, mode, corner, status, problem, tiles):
         return re.match(r"g_tile\[\d+\]\.u_tile/", pin) is not None
 
     for check in CHECKS[corner]:
-        for key in ("worst", "internal"):
+        for key in ("worst", "port", "internal"):
             if (key, check) not in worst:
                 problems.append(f"no {key} {check} path reported")
         if ("worst", check) in worst and worst[("worst", check)][0] < 0:
@@ -198,10 +260,12 @@ def main():
     for entry in arguments.sdc:
         mode, _, path = entry.partition("=")
         sdc[mode] = path
-    inputs = {"top netlist": arguments.top_netlist, "tile netlist": arguments.tile_netlist}
+    inputs = {"top netlist": arguments.top_netlist, "tile netlist": arguments.tile_netlist,
+              "tile LEF": arguments.tile_lef}
     for corner in arguments.corners:
         inputs[f"top SPEF {corner}"] = f"{arguments.top_spef}_{corner}.spef"
         inputs[f"tile SPEF {corner}"] = f"{arguments.tile_spef}_{corner}.spef"
+        inputs[f"tile Liberty {corner}"] = f"{arguments.tile_liberty}_{corner}.lib"
     for mode in arguments.modes:
         inputs[f"SDC {mode}"] = sdc[mode]
     if estimated:
@@ -220,6 +284,7 @@ def main():
         return 1
 
     # ---------------------------------------------------------------- sessions
+    (out / "reference.tcl").write_text(REFERENCE_TCL)
     sessions = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
     parallel = max(1, min(arguments.sessions, len(sessions), arguments.threads))
     threads = max(1, arguments.threads // parallel)
@@ -245,17 +310,19 @@ def main():
         if "annotation" in other:
             unannotated, partial, floating = other["annotation"]
             notes.append(f"{mode} {corner}: {other.get('cells', 0)} cells, {unannotated} drivers unannotated, "
-                         f"{partial} partly annotated, {floating} with no net; "
-                         f"clk reference {other.get('reference clk', '-')}")
+                         f"{partial} partly annotated, {floating} with no net")
+            for clock in REFERENCE_CLOCKS:
+                notes.append(f"  {clock:8} top  {other.get(f'reference top {clock}', '-')}")
+                notes.append(f"  {clock:8} flat {other.get(f'reference flat {clock}', '-')}")
         for check in CHECKS[corner]:
             row = [mode, corner, check]
-            for key in ("worst", "internal"):
+            for key in ("worst", "port", "internal"):
                 row.append(f"{worst[(key, check)][0]:+.2f}" if (key, check) in worst else "-")
             for section in SECTIONS:
                 entry = lowest(paths, section, check, tiles)
                 row.append(f"{entry[0]:+.2f} ({entry[1]})" if entry else "-")
             table.append(row)
-            for key in ("worst", "internal"):
+            for key in ("worst", "port", "internal"):
                 if (key, check) in worst:
                     slack, start, end = worst[(key, check)]
                     details.append(f"{mode:6} {corner:3} {check:6} {key:9} {'':>3} {slack:+10.2f}  {start} -> {end}")
@@ -263,7 +330,7 @@ def main():
                 if kind == check:
                     details.append(f"{mode:6} {corner:3} {check:6} {section:9} {k:>3} {slack:+10.2f}  {start} -> {end}")
 
-    header = ["mode", "corner", "check", "worst", "reg-reg", "hop (k)", "stall (k)", "hold_req (k)", "cb_full (k)"]
+    header = ["mode", "corner", "check", "worst", "ports", "reg-reg", "hop (k)", "stall (k)", "hold_req (k)", "cb_full (k)"]
     widths = [max(len(str(row[i])) for row in [header] + table) for i in range(len(header))]
     lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
              for row in [header] + table]
@@ -271,9 +338,12 @@ def main():
     if estimated:
         lines.insert(0, f"ESTIMATED TOP WIRES from {arguments.estimate_top_wires}: not a sign-off result")
     lines.append("")
-    lines.append("Slacks in ps. reg-reg leaves out the port paths, whose budgets count from the register nearest")
-    lines.append("the mean clock arrival (flat, often a tile's). (k) is the tile of the lowest slack; hop k runs")
-    lines.append(f"from tile k to tile k+1. Every path: {out}/paths.txt")
+    lines.append("Slacks in ps. ports covers the paths from inputs and to outputs, and reg-reg the rest. Their")
+    lines.append("budgets count from the register that the top picks nearest the mean clock arrival with the")
+    lines.append("tiles by their Liberty views, as at sign-off (top below). The mean over every flat register")
+    lines.append("would pick the one listed as flat, mostly a tile's. (k) is the tile of the lowest slack, and")
+    lines.append("hop k runs from tile k to tile k+1.")
+    lines.append(f"Every path: {out}/paths.txt")
     lines += notes
     summary = "\n".join(lines)
     (out / "summary.txt").write_text(summary + "\n")

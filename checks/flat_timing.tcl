@@ -165,13 +165,42 @@ if {$unannotated + $partial > $::env(MAX_UNANNOTATED)} {
   fail $reason
 }
 
+# ---------------------------------------------------------------- port references
+# The SDC would take the register nearest the mean clock arrival over every
+# flat register, mostly the tiles', where the top sees only its own. The
+# register that the top picks with the tiles by their Liberty views is
+# found in a session of its own and named to the SDC in port_reference.
+set file [open $::env(PORT_REFERENCES)]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+) (\S+)$} $line -> clock pin]} {
+    fail "unparsed line in $::env(PORT_REFERENCES): $line"
+  }
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    fail "the top's $clock reference pin $pin is not found flat"
+  }
+  set ::port_reference($clock) $pin
+  result reference top $clock $pin
+}
+close $file
+if {![array exists ::port_reference]} {
+  fail "no port reference in $::env(PORT_REFERENCES)"
+}
+
 # ---------------------------------------------------------------- constraints
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-foreach key [array names ::clock_arrival::chosen] {
-  lassign [split $key ,] clock pin
-  result reference $clock $pin
+if {[array exists ::clock_arrival::chosen]} {
+  fail "the SDC picks its own port reference ([array names ::clock_arrival::chosen]) instead of port_reference"
+}
+
+# What the mean over every flat register would pick, for the record only
+foreach clock [lsort [array names ::port_reference]] {
+  at_mean_arrival $clock
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  result reference flat $clock $pin
 }
 
 # ---------------------------------------------------------------- paths
@@ -206,15 +235,30 @@ foreach side $sides {
   result worst $check($side) {*}[path_line $worst]
   result failing $check($side) [sta::endpoint_violation_count $side]
 
-  # Port budgets count from the register nearest the mean clock arrival,
-  # which flat is often a tile's register, while sign-off sees only the
-  # top's; the paths between registers are reported apart for that reason.
+  # Paths between registers, apart from the port paths
   set internal [worst_end [find_timing_paths -path_delay $side -from [all_registers] -to [all_registers] \
     -group_path_count 1]]
   if {$internal eq ""} {
     fail "no $check($side) path between registers"
   }
   result internal $check($side) {*}[path_line $internal]
+
+  # Port paths, whose budgets count from the top's reference register. A
+  # search frees the path ends of the one before, so each is read at once.
+  file delete $reports/port_$check($side).txt
+  set ports {}
+  foreach {direction objects} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+    set port [worst_end [find_timing_paths -path_delay $side $direction $objects -group_path_count 1]]
+    if {$port ne ""} {
+      lappend ports [path_line $port]
+    }
+    report_checks -path_delay $side $direction $objects -group_path_count 5 -format full_clock_expanded \
+      -digits 2 >> $reports/port_$check($side).txt
+  }
+  if {![llength $ports]} {
+    fail "no $check($side) path at a port"
+  }
+  result port $check($side) {*}[lindex [lsort -real -index 0 $ports] 0]
 }
 
 # Named paths across the tiles' edges, each traced through the receiving

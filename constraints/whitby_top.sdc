@@ -57,8 +57,19 @@ for {set bit 0} {$bit < 268} {incr bit} {
 
 # ---------------------------------------------------------------- budgets
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+# The flat timing check reads the tiles flat, so it names in port_reference
+# the register that this file picks with the tiles by their Liberty views.
+# Every other reader leaves the array unset.
+if {[info exists ::port_reference(clk)]} {
+  set core_outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
+if {[info exists ::port_reference(ring_clk)]} {
+  set ring_outside [list -clock ring_clk -reference_pin [get_pins $::port_reference(ring_clk)]]
+} else {
+  set ring_outside [at_mean_arrival ring_clk]
+}
 
 if {!$shift_mode} {
   set_input_delay  {*}$core_outside -max 350 $weight_inputs
