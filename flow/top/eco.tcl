@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing and router ECO on the routed top
+# eco.tcl : one mode's timing ECO on the routed top
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl
@@ -10,10 +10,15 @@ read_liberty -corner SS $::env(TILE_LIB_SS)
 read_liberty -corner FF $::env(TILE_LIB_FF)
 read_db $::env(INPUT)
 
-# The func constraints are read as sign-off reads them, with scan enable
-# held at 0, because the scan flops' hold on D depends on it. The SDC picks
-# its reference register by the arrivals that it sees, so the parasitics
-# are read before it, and again after it for its loads.
+# Each mode's constraints are read as sign-off reads them, in a session of
+# their own, with scan enable held by case analysis, because the scan
+# flops' hold on D depends on it. The func round repairs setup and hold,
+# the shift round hold, since its port budgets count from another
+# reference register and the reset pins keep their hold check there. The
+# SDC picks its reference register by the arrivals that it sees, so the
+# parasitics are read before it, and again after it for its loads. Nets
+# that an earlier round changed carry no parasitics until the route.
+set mode $::env(ECO_MODE)
 proc read_parasitics {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
@@ -21,12 +26,20 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(ECO_SDC)
 platform_dont_use
 platform_parasitics
 read_parasitics
 set reports $::env(REPORTS)
+set stage [file rootname [file tail $::env(OUTPUT)]]
 set block [ord::get_db_block]
+
+# The tiles' timing models hold scalar checks from an ideal clock edge at
+# the tile's pin, without the derates, and read hold into a tile about
+# 21 ps better than the tile read flat. Paths into the tiles get that much
+# more hold uncertainty here.
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == whitby_tile" *] -filter "name == clk"]
+set_clock_uncertainty -hold $::env(TILE_PIN_HOLD_UNCERTAINTY) $tile_clock_pins
 
 # ---------------------------------------------------------------- before
 set setup_before [sta::worst_slack -max]
@@ -44,9 +57,11 @@ foreach inst [$block getInsts] {
 }
 set repaired 0
 set touched {}
-if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
+if {($mode eq "func" && $setup_before < $::env(SETUP_MARGIN)) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set locked {}
   foreach inst [$block getInsts] {
@@ -97,7 +112,8 @@ set previous [open $::env(ROUTE_SUMMARY)]
 regexp {router violations\s+(\d+)} [read $previous] -> violations
 close $previous
 set marked {}
-if {$violations > 0} {
+set route [expr {$::env(ECO_ROUTE) eq "1"}]
+if {$route && $violations > 0} {
   set report [open $::env(ROUTE_DRC)]
   set markers 0
   foreach line [split [read $report] "\n"] {
@@ -136,22 +152,35 @@ if {$violations > 0} {
 }
 
 # ---------------------------------------------------------------- route
-# The router runs again only after a change of cells or wires. A route that
-# needed neither keeps its wires and its figure, since a run over the whole
-# strip takes over an hour.
-if {$repaired > 0 || [dict size $marked] > 0} {
+# The last round routes every net left without wires, by its own repair or
+# markers or by an earlier round. A route that needed none of that keeps
+# its wires and its figure, since a run over the whole strip takes over an
+# hour.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$route && $unrouted > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
-    -output_drc $reports/5_3_eco_drc.rpt
+    -output_drc $reports/${stage}_drc.rpt
   set violations [detailed_route_num_drvs]
 }
 puts "ECO: detailed route violations $violations"
-set file [open $reports/5_3_eco_summary.txt w]
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+set file [open $reports/${stage}_summary.txt w]
+puts $file [format "%-28s %10s" "mode" $mode]
 puts $file [format "%-28s %10.1f ps" "setup WNS before" $setup_before]
 puts $file [format "%-28s %10.1f ps" "hold WNS before" $hold_before]
 puts $file [format "%-28s %10d" "cells changed" $repaired]
 puts $file [format "%-28s %10d" "nets routed again" [dict size $touched]]
 puts $file [format "%-28s %10d" "nets on router markers" [dict size $marked]]
+puts $file [format "%-28s %10d" "nets without wires" $unrouted]
+puts $file [format "%-28s %10.1f ps" "setup WNS after, unrouted" $setup_after]
+puts $file [format "%-28s %10.1f ps" "hold WNS after, unrouted" $hold_after]
 puts $file [format "%-28s %10d" "router violations" $violations]
 close $file
 

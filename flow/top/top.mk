@@ -71,10 +71,12 @@ TOP_DRT_END_ITERATION := 30
 # of its own, pinned so that its result repeats.
 TOP_ROUTE_THREADS    := 12
 
-# ECO on the routed top: the hold margin covers the tiles' own figure read
-# flat, which lies a few ps below the one in their Liberty
+# ECO on the routed top: the hold uncertainty on the tiles' clock pins adds
+# the 21 ps by which the tiles' Liberty reads hold into a tile better than
+# flat timing does to the SDC's 8 ps
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 6
+TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY := 30
 TOP_CORNERS          := SS TT FF
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=$(TOP) REPORTS=$(TOP_REPORTS) PLACE_VTS="$(TOP_PLACE_VTS)" \
@@ -109,7 +111,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PL
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
   flow/top/eco.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
-  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_DRT_END_ITERATION)))
+  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) $(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/fill.stamp,flow/top/fill.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/gds.stamp,flow/top/gds.py $(TOP_TILE_GDS),))
 $(eval $(call content_stamp,$(TOP_BUILD)/abstract.stamp,flow/top/abstract.tcl $(TOP_SDC) $(TOP_PLATFORM),))
@@ -219,11 +221,21 @@ $(TOP_BUILD)/5_2_route_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_2_rout
 # ---------------------------------------------------------------- ECO
 # The last misses on the routed top are mended by a scripted round on its
 # database, on the extracted parasitics.
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_route_SS.spef
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb SPEF_PREFIX=$(TOP_BUILD)/5_2_route OUTPUT=$@ \
-	  ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt ROUTE_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
-	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
-	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
+TOP_ECO_ENV = $(TOP_ENV) SPEF_PREFIX=$(TOP_BUILD)/5_2_route \
+  ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt ROUTE_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
+  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  TILE_PIN_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
+
+# The func round repairs without routing, and the shift round then routes
+# both rounds' nets and the router's last markers at once.
+$(TOP_BUILD)/5_3_eco_func.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_route_SS.spef
+	$(TOP_ECO_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=0 \
+	  ECO_SDC=constraints/whitby_top_func.sdc $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco_func.log 2>&1
+	@cat $(TOP_REPORTS)/5_3_eco_func_summary.txt
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco_func.odb
+	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) INPUT=$< OUTPUT=$@ ECO_MODE=shift ECO_ROUTE=1 \
+	  ECO_SDC=constraints/whitby_top_shift.sdc $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 	@cat $(TOP_REPORTS)/5_3_eco_summary.txt
 
 # ---------------------------------------------------------------- final
