@@ -41,6 +41,23 @@ set block [ord::get_db_block]
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == whitby_tile" *] -filter "name == clk"]
 set_clock_uncertainty -hold $::env(TILE_PIN_HOLD_UNCERTAINTY) $tile_clock_pins
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so in shift the registers behind the gates drop out of the
+# mean arrival here, and the ports' budgets count from an earlier register
+# than sign-off's, which is the same one in both modes. The ports' hold is
+# left to the func round on the same wires, and the shift round repairs the
+# reset pins' hold and the paths between registers.
+if {$mode eq "shift"} {
+  set other_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {rst_n ring_rst_n clk ring_clk}} {
+      lappend other_inputs $port
+    }
+  }
+  set_false_path -hold -from $other_inputs
+  set_false_path -hold -to [all_outputs]
+}
+
 # ---------------------------------------------------------------- before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
