@@ -111,6 +111,11 @@ def estimate_top(arguments, folder):
     return str(netlist), str(spef)
 
 
+# The references are picked on the func constraints in every mode. The timer
+# passes no clock edge through a clock gate whose test enable is held at 1,
+# so on the shift constraints the gated registers drop out of the mean
+# arrival, while sign-off counts them and picks the same register in both
+# modes.
 def find_references(arguments, mode, corner, inputs, threads, folder):
     """Writes the top's reference pin of each clock to references.txt; returns a problem or None."""
     references = folder / "references.txt"
@@ -119,7 +124,7 @@ def find_references(arguments, mode, corner, inputs, threads, folder):
     environment = dict(os.environ, FLOW_DIR=arguments.flow_dir, CORNER=corner, VTS=arguments.vts,
                        THREADS=str(threads), TILE_LEF=inputs["tile LEF"],
                        TILE_LIBERTY=inputs[f"tile Liberty {corner}"], TOP_NETLIST=inputs["top netlist"],
-                       TOP_SPEF=inputs[f"top SPEF {corner}"], SDC=inputs[f"SDC {mode}"], REFERENCES=str(references))
+                       TOP_SPEF=inputs[f"top SPEF {corner}"], SDC=inputs["SDC func"], REFERENCES=str(references))
     command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", str(Path(arguments.out) / "reference.tcl")]
     with open(folder / "reference_log.txt", "w") as log:
         try:

@@ -25,6 +25,38 @@ filler_placement -prefix FILLER_ $fillers
 check_placement -verbose
 global_connect
 
+# ---------------------------------------------------------------- grid vias
+# The grid's stacked vias from the M2 rails to the M7 straps were drawn with
+# their V6 cuts 34 nm apart, and the deck wants 45. Each such array is
+# redrawn at a 78 nm pitch with fewer cuts, in the same metal footprint.
+set cut_pitch 78
+set redrawn {}
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne "V6"} {
+    continue
+  }
+  set cut [$params getXCutSize]
+  set spacing [$params getXCutSpacing]
+  set columns [$params getNumCutCols]
+  if {$cut + $spacing >= $cut_pitch || $columns < 2} {
+    continue
+  }
+  set span [expr {$columns * $cut + ($columns - 1) * $spacing}]
+  set fitted [expr {($span + $cut_pitch - $cut) / $cut_pitch}]
+  set slack [expr {$span - ($fitted * $cut + ($fitted - 1) * ($cut_pitch - $cut))}]
+  $params setXCutSpacing [expr {$cut_pitch - $cut}]
+  $params setNumCutCols $fitted
+  $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + $slack / 2}]
+  $params setXTopEnclosure [expr {[$params getXTopEnclosure] + $slack / 2}]
+  $via setViaParams $params
+  lappend redrawn "[$via getName] $columns -> $fitted cuts"
+}
+puts "grid vias redrawn: $redrawn"
+
 # ---------------------------------------------------------------- net names
 # The repeaters and clock delay buffers drive nets of their own name, and
 # Yosys refuses a netlist that declares a cell and a wire of one name. The

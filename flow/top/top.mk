@@ -77,6 +77,11 @@ TOP_ROUTE_THREADS    := 12
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 6
 TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY := 30
+
+# The port registers' clocks are brought to the mean clock arrival by a
+# chain of buffers of their own, within this tolerance
+TOP_PORT_CLOCK_BUFFER    := BUFx4_ASAP7_75t_R
+TOP_PORT_CLOCK_TOLERANCE := 15
 TOP_CORNERS          := SS TT FF
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=$(TOP) REPORTS=$(TOP_REPORTS) PLACE_VTS="$(TOP_PLACE_VTS)" \
@@ -111,7 +116,8 @@ $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PL
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
   flow/top/eco.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
-  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) $(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
+  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) $(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS) \
+  $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE)))
 $(eval $(call content_stamp,$(TOP_BUILD)/fill.stamp,flow/top/fill.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/gds.stamp,flow/top/gds.py $(TOP_TILE_GDS),))
 $(eval $(call content_stamp,$(TOP_BUILD)/abstract.stamp,flow/top/abstract.tcl $(TOP_SDC) $(TOP_PLATFORM),))
@@ -224,7 +230,8 @@ $(TOP_BUILD)/5_2_route_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_2_rout
 TOP_ECO_ENV = $(TOP_ENV) SPEF_PREFIX=$(TOP_BUILD)/5_2_route \
   ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt ROUTE_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-  TILE_PIN_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION)
+  TILE_PIN_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
+  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE)
 
 # The func round repairs without routing, and the shift round then routes
 # both rounds' nets and the router's last markers at once.
