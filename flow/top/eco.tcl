@@ -34,6 +34,20 @@ set reports $::env(REPORTS)
 set stage [file rootname [file tail $::env(OUTPUT)]]
 set block [ord::get_db_block]
 
+# An earlier round named the scan output buffers after their ports, and
+# SPEF readers lose an instance whose name holds a bus index. They are
+# renamed without the brackets.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_out\[(\d+)\]_(buffer\d*)$} [$inst getName] -> bit suffix]} {
+    $inst rename scan_out${bit}_$suffix
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_out\[(\d+)\]_(buffer\w*)$} [$net getName] -> bit suffix]} {
+    $net rename scan_out${bit}_$suffix
+  }
+}
+
 # The tiles' timing models hold scalar checks from an ideal clock edge at
 # the tile's pin, without the derates, and read hold into a tile about
 # 21 ps better than the tile read flat. Paths into the tiles get that much
@@ -167,9 +181,10 @@ if {$mode eq "func"} {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {max([$box xMin], [$core xMin]) / double($dbu) + 1.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_buffer
     insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net [get_nets [$net getName]] \
       -load_pins [sta::get_port_pin [get_ports [$bterm getName]]] -location [list $x $y] \
-      -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffer_net
+      -buffer_name $name -net_name ${name}_net
     incr inserted
   }
   puts "ECO: $inserted port register clock and scan output buffers"

@@ -245,11 +245,23 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco_func.odb
 	  ECO_SDC=constraints/whitby_top_shift.sdc $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 	@cat $(TOP_REPORTS)/5_3_eco_summary.txt
 
+# A second func round repairs hold on the extracted wires of the first, and
+# routes its own cells only.
+$(TOP_BUILD)/5_3_eco_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_3_eco.odb
+	$(call top_extract,$(TOP_BUILD)/5_3_eco.odb)
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_3_eco_SS.spef
+	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) INPUT=$(TOP_BUILD)/5_3_eco.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=1 \
+	  SPEF_PREFIX=$(TOP_BUILD)/5_3_eco ROUTE_SUMMARY=$(TOP_REPORTS)/5_3_eco_summary.txt \
+	  ROUTE_DRC=$(TOP_REPORTS)/5_3_eco_drc.rpt ECO_SDC=constraints/whitby_top_func.sdc \
+	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1
+	@cat $(TOP_REPORTS)/5_4_eco_summary.txt
+
 # ---------------------------------------------------------------- final
 TOP_FINAL := $(TOP_BUILD)/6_final.odb
 
-$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_3_eco.odb
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_3_eco.odb OUTPUT=$@ \
+$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_4_eco.odb
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_4_eco.odb OUTPUT=$@ \
 	  $(TOP_OPENROAD) flow/top/fill.tcl > $(TOP_LOGS)/6_final.log 2>&1
 	$(call top_extract,$@)
 	$(call top_timing,$@,func)
