@@ -12,8 +12,8 @@ finding below gives its failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or check that covers
 it. Findings 1 to 9 come from the review of the plan and 10 to 15 from the
 second review. The bench runs are named by their ``+test`` argument. A run
-marked as passed in signoff-tile-1 passed in that sign-off run, and one marked
-open has no recorded result yet.
+marked as passed in signoff-tile-1 or signoff-top-3 passed in that sign-off
+run, and one marked open has no recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,8 @@ open has no recorded result yet.
      - The split is 0.5% in a tile and 2.5% at the top. Each rail's bumps are
        on a 50 um pitch (a 35 um alternating grid), fed as pad-width sources
        on M9 straps of at least 1.6 um, as stated to chip integration.
-     - the top's IR check with the bump map as its sources (open)
+     - the top's IR check with the bump map as its sources (passed in
+       signoff-top-3)
    * - 9
      - The tile outline was off the site and row grid. A repeater in every
        channel adds about 150 ps to the stall and status wires, which these
@@ -130,7 +131,10 @@ open has no recorded result yet.
        sites by 418 rows). Strong repeaters sit in every third channel, and
        the control region's subtree is matched to the tiles' internal
        insertion delay.
-     - placed and routed timing of the top on those paths (open)
+     - placed and routed timing of the top on those paths (passed in
+       signoff-top-3, and flat with the tiles in check-flat-timing), while
+       the top's clock tree check still finds the tile pins 38.8 ps apart
+       (open)
    * - 10
      - One tile's drain is blocked, or the tiles' drains free at different
        times. The earlier hold, raised while a last vector was in S0 or S1,

@@ -17,3 +17,10 @@ top-place-1,top,place,-40.2,-50.9,-5.5,0,,2054.4,0d0d7ce
 top-place-1,top,cts,95.3,0.0,9.1,0,,,0d0d7ce
 top-route-1,top,grt,-19.4,-19.4,9.4,0,,2315.2,a94b089
 top-route-1,top,grt,83.3,0.0,9.4,0,,2315.1,a94b089
+top-route-2,top,route,100.9,0.0,3.4,0,1,,53f84a1
+signoff-tile-4,tile,signoff,5.2,0.0,4.5,0,0,4070.6,4646746
+signoff-top-1,top,signoff,100.4,0.0,3.7,0,16614,1959.9,6013d2f
+top-route-2,top,eco,120.0,0.0,-0.7,0,0,,988a895
+signoff-top-2,top,signoff,120.0,0.0,-0.7,0,0,1977.5,988a895
+top-route-2,top,final,118.4,0.0,6.2,0,0,,f7058ab
+signoff-top-3,top,signoff,118.4,0.0,6.2,0,0,1988.3,f7058ab
