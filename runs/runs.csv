@@ -24,3 +24,4 @@ top-route-2,top,eco,120.0,0.0,-0.7,0,0,,988a895
 signoff-top-2,top,signoff,120.0,0.0,-0.7,0,0,1977.5,988a895
 top-route-2,top,final,118.4,0.0,6.2,0,0,,f7058ab
 signoff-top-3,top,signoff,118.4,0.0,6.2,0,0,1988.3,f7058ab
+signoff-top-4,top,signoff,118.4,0.0,6.2,0,0,1988.3,c4bf84d

@@ -1,5 +1,5 @@
 =============================================================
-signoff-top-1 to -3 : the first full sign-off runs of the top
+signoff-top-1 to -4 : the first full sign-off runs of the top
 =============================================================
 
 The top's first full sign-off run (signoff-top-1) read the final database
@@ -133,3 +133,15 @@ stands in ``signoff/pending``. The figures of this run were recorded in
      - 3
      - 4
      - 1
+
+A fourth run on the same layout, with the slew item listed in
+``signoff/pending`` (signoff-top-4), gave the verdict below. Its record
+check compared the main figures with those of signoff-top-3 in
+``runs/signoff.csv`` and found all 17 within 2%:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 62 s
+   PASS  drc          3 of 3 items passed, 867 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN whitby_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
