@@ -19,6 +19,9 @@ read_db $::env(INPUT)
 # parasitics are read before it, and again after it for its loads. Nets
 # that an earlier round changed carry no parasitics until the route.
 set mode $::env(ECO_MODE)
+proc env_flag {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
+}
 proc read_parasitics {} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
@@ -91,6 +94,15 @@ set touched {}
 set inserted 0
 if {$mode eq "func"} {
   global_route -start_incremental
+
+  # ---------------------------------------------------------------- tile clock pins
+  # The last func round brings the tiles' clock pins together on the routed
+  # wires (tile_clock_balance.tcl), before the port registers are matched
+  # to the control region's mean arrival, which it leaves alone.
+  if {[env_flag TILE_CLOCK_BALANCE]} {
+    source $::env(FLOW_DIR)/top/tile_clock_balance.tcl
+    incr inserted [tile_clock_balance $reports/${stage}_tile_clock.txt read_parasitics]
+  }
 
   # ---------------------------------------------------------------- port registers
   # Sign-off holds the registers on port paths within 50 ps of the mean
@@ -193,8 +205,15 @@ if {$mode eq "func"} {
   puts [format "ECO after the port buffers: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
   global_route -end_incremental
 }
-if {$inserted > 0 || ($mode eq "func" && $setup_before < $::env(SETUP_MARGIN)) || $hold_before < $::env(HOLD_MARGIN)} {
+if {$inserted > 0 || [env_flag REPAIR_DESIGN] || ($mode eq "func" && $setup_before < $::env(SETUP_MARGIN))
+    || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
+  # Slew and capacitance are repaired in the last func round, on the
+  # extracted wires of the one before; sign-off reads the same extraction.
+  if {[env_flag REPAIR_DESIGN]} {
+    repair_design -slew_margin $::env(REPAIR_DESIGN_MARGIN) -cap_margin $::env(REPAIR_DESIGN_MARGIN)
+    puts [format "ECO after repair_design: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
   }

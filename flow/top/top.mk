@@ -77,6 +77,12 @@ TOP_ROUTE_THREADS    := 12
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 6
 TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY := 30
+# The last func round's candidates for the buffers at the tiles' clock
+# pins, the least gain in ps for which it takes another option, and its
+# margin in percent on the Liberty's slew and capacitance limits.
+TOP_TILE_CLOCK_BUFFERS := $(foreach vt,R L SL,$(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8,$(cell)_ASAP7_75t_$(vt)))
+TOP_TILE_CLOCK_GAIN := 0.2
+TOP_REPAIR_DESIGN_MARGIN := 5
 
 # The port registers' clocks are brought to the mean clock arrival by a
 # chain of buffers of their own, within this tolerance
@@ -115,9 +121,9 @@ $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
 $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
-  flow/top/eco.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
+  flow/top/eco.tcl flow/top/tile_clock_balance.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) $(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS) \
-  $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE)))
+  $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE) $(TOP_TILE_CLOCK_BUFFERS) $(TOP_TILE_CLOCK_GAIN) $(TOP_REPAIR_DESIGN_MARGIN)))
 $(eval $(call content_stamp,$(TOP_BUILD)/fill.stamp,flow/top/fill.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/gds.stamp,flow/top/gds.py $(TOP_TILE_GDS),))
 $(eval $(call content_stamp,$(TOP_BUILD)/abstract.stamp,flow/top/abstract.tcl $(TOP_SDC) $(TOP_PLATFORM),))
@@ -257,11 +263,26 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_3_eco_SS.spef
 	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1
 	@cat $(TOP_REPORTS)/5_4_eco_summary.txt
 
+# A third func round works on the extracted wires of the second: it brings
+# the tiles' clock pins together by buffers at the early ones, repairs slew
+# and capacitance, and then setup and hold. It routes its own cells only.
+$(TOP_BUILD)/5_4_eco_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_4_eco.odb
+	$(call top_extract,$(TOP_BUILD)/5_4_eco.odb)
+
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_4_eco_SS.spef
+	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) INPUT=$(TOP_BUILD)/5_4_eco.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=1 \
+	  SPEF_PREFIX=$(TOP_BUILD)/5_4_eco ROUTE_SUMMARY=$(TOP_REPORTS)/5_4_eco_summary.txt \
+	  ROUTE_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SDC=constraints/whitby_top_func.sdc \
+	  TILE_CLOCK_BALANCE=1 TILE_CLOCK_BUFFERS="$(TOP_TILE_CLOCK_BUFFERS)" TILE_CLOCK_GAIN=$(TOP_TILE_CLOCK_GAIN) \
+	  REPAIR_DESIGN=1 REPAIR_DESIGN_MARGIN=$(TOP_REPAIR_DESIGN_MARGIN) \
+	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_5_eco.log 2>&1
+	@cat $(TOP_REPORTS)/5_5_eco_summary.txt
+
 # ---------------------------------------------------------------- final
 TOP_FINAL := $(TOP_BUILD)/6_final.odb
 
-$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_4_eco.odb
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_4_eco.odb OUTPUT=$@ \
+$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_5_eco.odb
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_5_eco.odb OUTPUT=$@ \
 	  $(TOP_OPENROAD) flow/top/fill.tcl > $(TOP_LOGS)/6_final.log 2>&1
 	$(call top_extract,$@)
 	$(call top_timing,$@,func)
