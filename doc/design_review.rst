@@ -12,7 +12,7 @@ finding below gives its failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or check that covers
 it. Findings 1 to 9 come from the review of the plan and 10 to 15 from the
 second review. The bench runs are named by their ``+test`` argument. A run
-marked as passed in signoff-tile-1 or signoff-top-3 passed in that sign-off
+marked as passed in signoff-tile-1 or a signoff-top run passed in that sign-off
 run, and one marked open has no recorded result yet.
 
 .. list-table::
@@ -120,7 +120,7 @@ run, and one marked open has no recorded result yet.
        on a 50 um pitch (a 35 um alternating grid), fed as pad-width sources
        on M9 straps of at least 1.6 um, as stated to chip integration.
      - the top's IR check with the bump map as its sources (passed in
-       signoff-top-3)
+       signoff-top-3 and signoff-top-7)
    * - 9
      - The tile outline was off the site and row grid. A repeater in every
        channel adds about 150 ps to the stall and status wires, which these
@@ -132,9 +132,10 @@ run, and one marked open has no recorded result yet.
        the control region's subtree is matched to the tiles' internal
        insertion delay.
      - placed and routed timing of the top on those paths (passed in
-       signoff-top-3, and flat with the tiles in check-flat-timing), while
-       the top's clock tree check still finds the tile pins 38.8 ps apart
-       (open)
+       signoff-top-3 and signoff-top-7, and flat with the tiles in
+       check-flat-timing); the top's clock tree check passed on the final
+       top, with the tile pins within 8.7 ps at SS and 15.8 ps at FF after
+       the ECO's buffers at the pins (run record top-eco-3)
    * - 10
      - One tile's drain is blocked, or the tiles' drains free at different
        times. The earlier hold, raised while a last vector was in S0 or S1,

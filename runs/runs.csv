@@ -25,3 +25,8 @@ signoff-top-2,top,signoff,120.0,0.0,-0.7,0,0,1977.5,988a895
 top-route-2,top,final,118.4,0.0,6.2,0,0,,f7058ab
 signoff-top-3,top,signoff,118.4,0.0,6.2,0,0,1988.3,f7058ab
 signoff-top-4,top,signoff,118.4,0.0,6.2,0,0,1988.3,c4bf84d
+top-eco-3,top,eco,118.4,0.0,6.0,0,0,,74894e4
+top-eco-3,top,final,117.3,0.0,6.0,0,0,,74894e4
+signoff-top-5,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4
+signoff-top-6,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4
+signoff-top-7,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4

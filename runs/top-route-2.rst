@@ -210,8 +210,9 @@ judged at global route:
 It still misses 20 ps. The global route runs before the constraints are
 read, so it finds no clock nets and routes the trunk as a signal, with M5
 jogs whose delay varied the spread from 14 to 37 ps between row choices.
-The trunk is left as it is in this layout, and the miss stands in
-``signoff/pending``.
+The trunk is left as it is in this layout, and the miss stood in
+``signoff/pending`` until a third func round of the ECO buffered the tile
+clock pins on the routed wires (run record top-eco-3).
 
 Unchecked
 =========
