@@ -33,6 +33,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
 
 # ---------------------------------------------------------------- route
+# The constraints are read before the route, on placement estimates, so
+# that the router knows the clock nets and keeps the trunk and leaves on
+# the clock layers.
+set ::clock_tree_built 1
+platform_parasitics
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/top/timing.tcl
+set_propagated_clock [all_clocks]
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $reports/${stage}_congestion.rpt

@@ -58,7 +58,10 @@ set m9_offset [expr {fmod([lindex $bump_columns 0] - 1.5 * $bump_strap_pitch / 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.775 -pitch $bump_strap_pitch -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacked vias from the M2 rails to the M7 straps are drawn at a 78 nm
+# cut pitch, since pdngen's default V6 arrays put their cuts 34 nm apart
+# and the deck wants 45.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default V8 arrays break the wide-metal rule, so the connection
 # gets an explicit cut pitch.

@@ -6,6 +6,8 @@ import math
 import os
 import sys
 
+import odb
+
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.environ["FLOW_DIR"], "common"))
@@ -135,6 +137,10 @@ def band_of(group_flops, chains):
     return bands
 
 
+buffer_master = design.getDb().findMaster(os.environ["SCAN_OUT_BUFFER"])
+if buffer_master is None:
+    raise RuntimeError(f"scan output buffer {os.environ['SCAN_OUT_BUFFER']} is not in the libraries")
+
 report = []
 bit = first_bit
 for domain, chains in domains:
@@ -152,10 +158,21 @@ for domain, chains in domains:
         for flop in order:
             flop.findITerm("SI").connect(previous)
             previous = scan.output_net(flop)
+        # Each scan output gets a buffer of its own beside the chain's last
+        # flop, which drives the wire to the port, named without the port's
+        # bus index, which SPEF readers lose.
         out_term = block.findBTerm(f"scan_out[{bit}]")
         old_net = out_term.getNet()
         out_term.disconnect()
-        out_term.connect(previous)
+        buffer = odb.dbInst_create(block, buffer_master, f"scan_out{bit}_buffer")
+        buffer_net = odb.dbNet_create(block, f"scan_out{bit}_buffer_net")
+        buffer.findITerm("A").connect(previous)
+        buffer.findITerm("Y").connect(buffer_net)
+        x, y = last.getLocation()
+        buffer.setLocation(x, y)
+        buffer.setOrient(last.getOrient())
+        buffer.setPlacementStatus("PLACED")
+        out_term.connect(buffer_net)
         if old_net is not None:
             scan.remove_dead_drivers(old_net)
         report.append((bit, order))
@@ -185,4 +202,6 @@ for domain, _ in domains:
 print(f"stitched {sum(len(order) for _, order in report)} flops into {len(report)} chains, "
       f"{len(second_stage)} synchronizers kept in stage order")
 
+# The buffers overlap their flops until the global route's legalization.
+tcl("global_connect")
 design.writeDb(os.environ["OUTPUT"])

@@ -114,7 +114,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/place.stamp,\
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stitch.stamp,\
   flow/top/stitch.py flow/common/scan.py $(TOP_PLATFORM),\
-  $(SCAN_LIMIT) $(TOP_SCAN_FIRST_BIT) $(TOP_SCAN_CLK_CHAINS) $(TOP_SCAN_RING_CHAINS)))
+  $(SCAN_LIMIT) $(TOP_SCAN_FIRST_BIT) $(TOP_SCAN_CLK_CHAINS) $(TOP_SCAN_RING_CHAINS) $(TOP_PORT_CLOCK_BUFFER)))
 $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
   flow/top/grt.tcl flow/top/timing.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN)))
@@ -188,7 +188,7 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_trunk.odb $(TOP_REPORTS)/tile_latency
 # domain is traced through it.
 $(TOP_BUILD)/4_3_stitch.odb: $(TOP_BUILD)/stitch.stamp $(TOP_BUILD)/4_2_cts.odb
 	$(TOP_ENV) INPUT=$(TOP_BUILD)/4_2_cts.odb OUTPUT=$@ SCAN_LIMIT=$(SCAN_LIMIT) SCAN_FIRST_BIT=$(TOP_SCAN_FIRST_BIT) \
-	  SCAN_CLK_CHAINS=$(TOP_SCAN_CLK_CHAINS) SCAN_RING_CHAINS=$(TOP_SCAN_RING_CHAINS) \
+	  SCAN_CLK_CHAINS=$(TOP_SCAN_CLK_CHAINS) SCAN_RING_CHAINS=$(TOP_SCAN_RING_CHAINS) SCAN_OUT_BUFFER=$(TOP_PORT_CLOCK_BUFFER) \
 	  $(TOP_OPENROAD_PYTHON) flow/top/stitch.py > $(TOP_LOGS)/4_3_stitch.log 2>&1
 	@tail -n 3 $(TOP_LOGS)/4_3_stitch.log
 
