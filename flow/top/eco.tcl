@@ -96,7 +96,7 @@ if {$mode eq "func"} {
   global_route -start_incremental
 
   # ---------------------------------------------------------------- tile clock pins
-  # The last func round brings the tiles' clock pins together on the routed
+  # The first func round brings the tiles' clock pins together on the routed
   # wires (tile_clock_balance.tcl), before the port registers are matched
   # to the control region's mean arrival, which it leaves alone.
   if {[env_flag TILE_CLOCK_BALANCE]} {
@@ -208,8 +208,8 @@ if {$mode eq "func"} {
 if {$inserted > 0 || [env_flag REPAIR_DESIGN] || ($mode eq "func" && $setup_before < $::env(SETUP_MARGIN))
     || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
-  # Slew and capacitance are repaired in the last func round, on the
-  # extracted wires of the one before; sign-off reads the same extraction.
+  # Slew and capacitance are repaired in the first func round, on the
+  # route's extracted wires; sign-off reads the same extraction.
   if {[env_flag REPAIR_DESIGN]} {
     repair_design -slew_margin $::env(REPAIR_DESIGN_MARGIN) -cap_margin $::env(REPAIR_DESIGN_MARGIN)
     puts [format "ECO after repair_design: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

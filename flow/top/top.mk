@@ -77,7 +77,7 @@ TOP_ROUTE_THREADS    := 12
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 6
 TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY := 30
-# The last func round's candidates for the buffers at the tiles' clock
+# The first func round's candidates for the buffers at the tiles' clock
 # pins, the least gain in ps for which it takes another option, and its
 # margin in percent on the Liberty's slew and capacitance limits.
 TOP_TILE_CLOCK_BUFFERS := $(foreach vt,R L SL,$(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8,$(cell)_ASAP7_75t_$(vt)))
@@ -239,10 +239,14 @@ TOP_ECO_ENV = $(TOP_ENV) SPEF_PREFIX=$(TOP_BUILD)/5_2_route \
   TILE_PIN_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
   PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE)
 
-# The func round repairs without routing, and the shift round then routes
-# both rounds' nets and the router's last markers at once.
+# The func round brings the tiles' clock pins together on the routed wires
+# by buffers at the pins (tile_clock_balance.tcl), repairs slew and
+# capacitance and then setup and hold, without routing, and the shift round
+# then routes both rounds' nets and the router's last markers at once.
+TOP_ECO_BALANCE_ENV = TILE_CLOCK_BALANCE=1 TILE_CLOCK_BUFFERS="$(TOP_TILE_CLOCK_BUFFERS)" \
+  TILE_CLOCK_GAIN=$(TOP_TILE_CLOCK_GAIN) REPAIR_DESIGN=1 REPAIR_DESIGN_MARGIN=$(TOP_REPAIR_DESIGN_MARGIN)
 $(TOP_BUILD)/5_3_eco_func.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_route_SS.spef
-	$(TOP_ECO_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=0 \
+	$(TOP_ECO_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=0 $(TOP_ECO_BALANCE_ENV) \
 	  ECO_SDC=constraints/whitby_top_func.sdc $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco_func.log 2>&1
 	@cat $(TOP_REPORTS)/5_3_eco_func_summary.txt
 
@@ -263,26 +267,11 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_3_eco_SS.spef
 	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1
 	@cat $(TOP_REPORTS)/5_4_eco_summary.txt
 
-# A third func round works on the extracted wires of the second: it brings
-# the tiles' clock pins together by buffers at the early ones, repairs slew
-# and capacitance, and then setup and hold. It routes its own cells only.
-$(TOP_BUILD)/5_4_eco_SS.spef: $(TOP_BUILD)/extract.stamp $(TOP_BUILD)/5_4_eco.odb
-	$(call top_extract,$(TOP_BUILD)/5_4_eco.odb)
-
-$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_4_eco_SS.spef
-	$(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) INPUT=$(TOP_BUILD)/5_4_eco.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=1 \
-	  SPEF_PREFIX=$(TOP_BUILD)/5_4_eco ROUTE_SUMMARY=$(TOP_REPORTS)/5_4_eco_summary.txt \
-	  ROUTE_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SDC=constraints/whitby_top_func.sdc \
-	  TILE_CLOCK_BALANCE=1 TILE_CLOCK_BUFFERS="$(TOP_TILE_CLOCK_BUFFERS)" TILE_CLOCK_GAIN=$(TOP_TILE_CLOCK_GAIN) \
-	  REPAIR_DESIGN=1 REPAIR_DESIGN_MARGIN=$(TOP_REPAIR_DESIGN_MARGIN) \
-	  $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_5_eco.log 2>&1
-	@cat $(TOP_REPORTS)/5_5_eco_summary.txt
-
 # ---------------------------------------------------------------- final
 TOP_FINAL := $(TOP_BUILD)/6_final.odb
 
-$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_5_eco.odb
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_5_eco.odb OUTPUT=$@ \
+$(TOP_FINAL): $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_4_eco.odb
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/5_4_eco.odb OUTPUT=$@ \
 	  $(TOP_OPENROAD) flow/top/fill.tcl > $(TOP_LOGS)/6_final.log 2>&1
 	$(call top_extract,$@)
 	$(call top_timing,$@,func)
