@@ -22,5 +22,10 @@ layout and rebuilt the top from the floorplan on.
    first func ECO round          hold -17.9 ps before; tile clock pins 38.8/34.5 ps -> 1.8/10.3 ps predicted
                                  (16 buffers); 1,817 cells added or resized; setup +128.8 ps, hold +6.1 ps (unrouted)
 
-Not run yet: the shift round and its route, the second func round, fill,
+   shift ECO round               hold -113.5 ps before (flow's shift reading), 9 cells, +8.6 ps after;
+                                 route of 3,626 nets: ... 204, 1, 0 violations, 31 minutes at 12 threads
+
+The shift round's -113.5 ps is read with the flow's shift constraints,
+whose port budgets count from another register than sign-off's, and its
+cause has not been read yet. Not run yet: the second func round, fill,
 GDS, the views, sign-off and the project's checks on this layout.
