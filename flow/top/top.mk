@@ -128,6 +128,13 @@ $(eval $(call content_stamp,$(TOP_BUILD)/fill.stamp,flow/top/fill.tcl $(TOP_PLAT
 $(eval $(call content_stamp,$(TOP_BUILD)/gds.stamp,flow/top/gds.py $(TOP_TILE_GDS),))
 $(eval $(call content_stamp,$(TOP_BUILD)/abstract.stamp,flow/top/abstract.tcl $(TOP_SDC) $(TOP_PLATFORM),))
 
+# A stamp that hashes one of the tile's views needs that view built first:
+# from an empty build folder, sha256sum would find no file to hash.
+$(TOP_BUILD)/floorplan.stamp: $(TOP_TILE_LEF)
+$(TOP_BUILD)/buffers.stamp: $(TOP_TILE_LIB_SS)
+$(TOP_BUILD)/place.stamp $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/eco.stamp: $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+$(TOP_BUILD)/gds.stamp: $(TOP_TILE_GDS)
+
 # ---------------------------------------------------------------- synthesis
 # The slang front end passes the black-boxed tile's generate variable as an
 # instance parameter, which the tile does not have and OpenSTA cannot read,
