@@ -149,7 +149,7 @@ CLOCK_TREE = env FLOW_DIR=$(FLOW_DIR) VTS="$(sort $(PLACE_VTS) $(TOP_PLACE_VTS))
 clock_tree_out = $(CHECKS)/clock_tree_$(notdir $(basename $(1)))
 
 .PHONY: check-clock-tree check-clock-tree-estimate check-clock-tree-negative
-check-clock-tree:
+check-clock-tree: $(CLOCK_TREE_TOP_DB) $(TILE_FINAL) tile-abstract
 	$(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_TOP_DB) TOP_SPEF_PREFIX=$(basename $(CLOCK_TREE_TOP_DB)) \
 	  OUT=$(call clock_tree_out,$(CLOCK_TREE_TOP_DB)) $(CHECK_OPENROAD) checks/clock_tree.tcl
 

@@ -34,7 +34,7 @@ FLAT_TIMING = python3 checks/flat_timing.py --threads $(FLAT_THREADS) --sessions
 
 # ---------------------------------------------------------------- targets
 .PHONY: check-flat-timing check-flat-timing-estimate check-flat-timing-negative
-check-flat-timing:
+check-flat-timing: $(FLAT_TOP_DB) tile-abstract
 	$(FLAT_TIMING) --out $(FLAT)/final --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF)
 
 # Top wires estimated from placement: for development, never a sign-off result
