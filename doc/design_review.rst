@@ -120,7 +120,7 @@ run, and one marked open has no recorded result yet.
        on a 50 um pitch (a 35 um alternating grid), fed as pad-width sources
        on M9 straps of at least 1.6 um, as stated to chip integration.
      - the top's IR check with the bump map as its sources (passed in
-       signoff-top-3 and signoff-top-7)
+       signoff-top-3, signoff-top-7 and signoff-top-8)
    * - 9
      - The tile outline was off the site and row grid. A repeater in every
        channel adds about 150 ps to the stall and status wires, which these
@@ -132,10 +132,10 @@ run, and one marked open has no recorded result yet.
        the control region's subtree is matched to the tiles' internal
        insertion delay.
      - placed and routed timing of the top on those paths (passed in
-       signoff-top-3 and signoff-top-7, and flat with the tiles in
-       check-flat-timing); the top's clock tree check passed on the final
-       top, with the tile pins within 8.7 ps at SS and 15.8 ps at FF after
-       the ECO's buffers at the pins (run record top-eco-3)
+       signoff-top-3, signoff-top-7 and signoff-top-8, and flat with the
+       tiles in check-flat-timing); the top's clock tree check passed on the
+       final top, with the tile pins within 8.1 ps at SS and 15.8 ps at FF
+       after the ECO's buffers at the pins (run record rebuild-prep-1)
    * - 10
      - One tile's drain is blocked, or the tiles' drains free at different
        times. The earlier hold, raised while a last vector was in S0 or S1,

@@ -30,3 +30,8 @@ top-eco-3,top,final,117.3,0.0,6.0,0,0,,74894e4
 signoff-top-5,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4
 signoff-top-6,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4
 signoff-top-7,top,signoff,117.3,0.0,6.0,0,0,2060.4,74894e4
+rebuild-prep-1,top,grt,73.9,0.0,9.4,0,,,9cd1ce4
+rebuild-prep-1,top,route,,,,0,0,,9cd1ce4
+rebuild-prep-1,top,eco,116.2,0.0,6.0,0,0,,adb67a7
+rebuild-prep-1,top,final,116.1,0.0,5.8,0,0,,adb67a7
+signoff-top-8,top,signoff,116.1,0.0,5.8,0,0,2083.0,adb67a7
