@@ -72,3 +72,9 @@ The project's checks in the same run, on the final layout:
 The make run took 1 h 43 min of wall time, from the tile's sign-off and the shift
 round's extraction to the end of the checks, beside another build on the
 same machine.
+
+signoff-top-9 ran every check again on the same layout with ``--record``
+(commit ``e59cfe3``, 3 cores): SIGNOFF PASS whitby_top, 29 passed, the
+record written to ``runs/signoff.csv`` (cell area 2083.0 um2, setup
+0.116081 ns, hold 0.005799 ns, power 184.716 mW, wire 82,249 um) in place of
+signoff-top-6's figures of the earlier layout.
