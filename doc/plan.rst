@@ -475,13 +475,19 @@ Edge     Ports                                          Pins   Mean pitch (um)
 ======== ============================================== ====== ===================
 north    wgt_valid, wgt_kind, wgt_data, both credits    124    0.40
 south    res_valid, res_data, res_credit, scan          68     0.73
-west     clk, rst_n, act_in_*, stall, hold_req, cb_full 75     1.48
+west     rst_n, act_in_*, stall, hold_req, cb_full      74     1.50
 east     act_out_*                                      70     1.48
+centre   clk                                            1
 ======== ============================================== ====== ===================
 
 North and south pins keep clear of the M5 supply straps. Each ``act_out_*``
-pin lies at the height of its ``act_in_*`` pin, and ``clk`` and the control
-pins sit at mid height on the west edge. The top's weight, result and tile
+pin lies at the height of its ``act_in_*`` pin, and the control pins sit at
+mid height on the west edge. The clock pin ``clk`` is not on an edge. It is
+an M5 pin of 0.024 x 0.384 um on the M5 track nearest the tile's vertical
+centre line (25.116 um from the west edge), clear of the tile's M5 straps,
+at 59.036 um from the south edge. That height lies midway between two of the
+top's M6 strap pairs over the tile, so the top reaches the pin from above on
+M6 and M7 (section 13). The top's weight, result and tile
 scan pins lie straight above and below the tile pins that they serve, 1.350 um
 from them. The activation, ring, reset and the top's scan pins lie on the west
 short edge, and ``clk`` enters on the north edge at the centre of the tile row
@@ -525,16 +531,34 @@ are replaced by the IR checks of each level.
 =============================
 
 The core clock enters at the north edge above the channel between tiles 7 and
-8, the centre of the tile row, about 11 um east of the die's centre, so the
-root buffer sits in a channel and the two halves are mirror images. A balanced
-binary tree on M6 and M7 branches at the centres of the 8-, 4- and 2-tile
-groups, each of which falls in a channel, and ends at one clock pin per tile
-on the tile's west edge at mid height, with equal insertion delay to every
-tile. The two leaves of a pair differ by one tile pitch of wire, which the
-tree balances. Its buffers sit in the channels. Each tile builds its own tree
-from its clock pin, and the control region's subtree, taken from the west end,
-is matched to the tiles' internal insertion delay. The longest branches run
-about 440 um from the root to tile 0 and about 450 um to the control region.
+8, the centre of the tile row, about 11 um east of the die's centre. The tree
+to the tiles is a binary tree of buffers in the channels, built by rule. The
+root sits in channel 8, the second level in channels 4 and 12, the third in
+channels 2, 6, 10 and 14, and a leaf driver in each odd channel 1 to 15
+drives the clock pins of the two tiles on either side of it. Because every
+tile's clock pin lies on the tile's vertical centre line (section 11.3), both
+pins of a pair are half a tile pitch (27.648 um) from their leaf driver, and
+every branch of a level has the same length, from the root down to the 16
+pins. The wires run on M6 and M7 over the tiles, and the buffers sit on the
+channel rows at the height of the clock pins. The longest branch runs about
+415 um from the root to the pins of tiles 0 and 15.
+
+The tree is balanced by its geometry and by nothing else. The routed tree,
+before any ECO, must bring the 16 tile clock pins within 20 ps of each other
+at SS and at FF, and the design aims at 10 ps. No later stage adds a clock
+cell. Each tile builds its own tree from its centre pin.
+
+The control region's branch leaves the root through a buffer in channel 4 and
+a second in channel 0, and the tree builder expands it behind them. Delay
+buffers ahead of that tree in channel 0 bring the control region's mean
+arrival within 30 ps of the tiles' registers, that is the mean tile pin
+arrival plus the tile's internal insertion delay. The registers of the top's
+port paths hang on the control region's ungated leaves, ahead of a mean
+arrival that is set mostly by registers behind clock gates. The tree stage
+therefore gives the port registers on each leaf net a chain of clock
+buffers of their own, until their mean arrival lies within 15 ps of the
+control region's mean, well inside the 50 ps window in which sign-off holds
+the registers on port paths.
 
 The stall broadcast, the reset to the tiles and the 32 status wires
 (``hold_req`` and ``cb_full`` of every tile) run on M6 and M7 as one-cycle

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : tile clock tree from the west clock pin, then repair
+# cts.tcl : tile clock tree from the centre clock pin, then repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/platform.tcl

@@ -54,9 +54,9 @@ act_in = group(*("act_in_" + field for field in activation))
 act_out = group(*("act_out_" + field for field in activation))
 half = len(act_in) // 2
 
-# The clock pin sits at mid height, with the control pins beside it, where
-# the top's tree and control wires reach every tile alike.
-west = act_in[:half] + group("rst_n", "stall", "clk", "hold_req", "cb_full") + act_in[half:]
+# The control pins sit at mid height, where the top's control wires reach
+# every tile alike. The clock pin is not on an edge (see below).
+west = act_in[:half] + group("rst_n", "stall", "hold_req", "cb_full") + act_in[half:]
 east_by_west = dict(zip(act_in, act_out))
 north = group("wgt_valid", "wgt_kind", "wgt_data", "wgt_credit", "wgt_cb_credit")
 
@@ -65,7 +65,7 @@ north = group("wgt_valid", "wgt_kind", "wgt_data", "wgt_credit", "wgt_cb_credit"
 scan_pairs = [name for pair in zip(bus("scan_in"), bus("scan_out")) for name in pair]
 south = interleave(group("res_valid", "res_data", "res_credit", "scan_en", "test_mode"), scan_pairs)
 
-placed = set(west) | set(act_out) | set(north) | set(south)
+placed = set(west) | set(act_out) | set(north) | set(south) | {"clk"}
 missing = ports - placed
 if missing:
     raise RuntimeError("ports with no side: " + " ".join(sorted(missing)))
@@ -128,6 +128,20 @@ for name, x in spread(north, vertical, width).items():
     place(name, "M5", x, height)
 for name, x in spread(south, vertical, width).items():
     place(name, "M5", x, 0.0)
+
+# ---------------------------------------------------------------- clock
+# The clock pin lies on the tile's vertical centre line, so that the top's
+# leaf driver in the channel between two tiles is half a tile pitch from
+# both of them. It is an M5 pin reached from the top's M6 and M7, on the
+# M5 track nearest the centre line that is clear of the tile's straps, and
+# at the height midway between two of the top's M6 strap pairs.
+centre = width / 2
+clock_x = min(vertical, key=lambda x: abs(x - centre))
+clock_y = float(os.environ["CLOCK_PIN_Y"])
+pin_height = float(os.environ["CLOCK_PIN_HEIGHT"])
+m5_width = tech.getDB().getTech().findLayer("M5").getWidth() / dbu
+tcl(f"place_pin -pin_name clk -layer M5 -location {{{clock_x:.3f} {clock_y:.3f}}} "
+    f"-pin_size {{{m5_width:.3f} {pin_height:.3f}}}")
 
 with open(os.path.join(os.environ["REPORTS"], "pins.txt"), "w") as file:
     for bterm in sorted(block.getBTerms(), key=lambda b: b.getName()):

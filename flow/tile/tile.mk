@@ -31,6 +31,12 @@ STRAP_SPACING := 0.072
 STRAP_PITCH   := 5.4
 STRAP_OFFSET  := 2.7
 
+# clock pin on the centre line, midway between the top's M6 strap pairs
+# over the tile (pitch 5.4 um, first pair 1.856 to 2.816 um up), the gap
+# nearest mid height
+CLOCK_PIN_Y      := 59.036
+CLOCK_PIN_HEIGHT := 0.384
+
 # placement
 PLACE_VTS     := R L SL
 PLACE_DENSITY := 0.70
@@ -75,7 +81,7 @@ ECO_HOLD_MARGIN  := 6
 VT_SETUP_FLOOR   := 5
 
 export FLOW_SDC := constraints/whitby_tile_func.sdc
-export PLACE_VTS STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET
+export PLACE_VTS STRAP_WIDTH STRAP_SPACING STRAP_PITCH STRAP_OFFSET CLOCK_PIN_Y CLOCK_PIN_HEIGHT
 
 TILE_ENV = DESIGN=$(TILE) REPORTS=$(TILE_REPORTS)
 
@@ -85,7 +91,7 @@ $(eval $(call content_stamp,$(TILE_BUILD)/synth.stamp,\
 $(eval $(call content_stamp,$(TILE_BUILD)/floorplan.stamp,\
   flow/tile/floorplan.py flow/common/scan.py $(TILE_PLATFORM),$(TILE_ROWS) $(TILE_SITES) $(TILE_UTILIZATION) $(PLACE_VTS)))
 $(eval $(call content_stamp,$(TILE_BUILD)/pins.stamp,\
-  flow/tile/pins.py $(TILE_PLATFORM),$(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET)))
+  flow/tile/pins.py $(TILE_PLATFORM),$(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET) $(CLOCK_PIN_Y) $(CLOCK_PIN_HEIGHT)))
 $(eval $(call content_stamp,$(TILE_BUILD)/pdn.stamp,\
   flow/tile/pdn.tcl $(TILE_PLATFORM),$(STRAP_WIDTH) $(STRAP_SPACING) $(STRAP_PITCH) $(STRAP_OFFSET)))
 $(eval $(call content_stamp,$(TILE_BUILD)/global.stamp,\

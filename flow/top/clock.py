@@ -37,7 +37,10 @@ core = block.getCoreArea()
 #   level 2  channels 4, 12   (four tile pitches from the root)
 #   level 3  channels 2, 6, 10, 14
 #   level 4  channels 1, 3, ..., 15, each driving the clock pins of the
-#            tile east of it and the tile west of that
+#            tiles on both sides of it
+# Each tile's clock pin lies on its vertical centre line, so both tiles of a
+# pair are half a tile pitch from their leaf driver, and every branch of a
+# level has the same length from the root down to the pins.
 # The control region hangs off the root through buffers in channels 4 and
 # 0, a load that every tile's path shares. Its own tree, built by the tree
 # builder, then stands in for the three levels below the root and the

@@ -93,9 +93,86 @@ while {$early > $::env(CLOCK_BALANCE_PS) && $added < 12} {
 }
 puts [format "control region %+.1f ps from the tiles' registers after %d delay buffers" [expr {-$early}] $added]
 
+# ---------------------------------------------------------------- port registers
+# Sign-off holds the registers on port paths within 50 ps of the mean clock
+# arrival. They hang on the control region's ungated leaves, ahead of a mean
+# that is set mostly by registers behind clock gates, so the port registers
+# on each leaf net get a chain of clock buffers of their own.
+source $::env(FLOW_DIR)/top/timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [mean_clock_arrival clk SS]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    lappend inputs $port
+  }
+}
+set port_pins {}
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $end endpoint]
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $end startpoint]
+}
+set groups {}
+foreach pin $port_pins {
+  if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+  if {![llength $clock_pin]} {
+    continue
+  }
+  set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![dict exists $times clk SS]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  dict set groups [$net getName] [get_full_name $clock_pin] $clock_pin
+}
+proc group_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [dict get $times clk SS] * 1e12}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set group_index 0
+set port_buffers 0
+dict for {net_name members} $groups {
+  set pins [dict values $members]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+  set before [group_arrival $pins]
+  set stages 0
+  set net [get_nets $net_name]
+  while {[group_arrival $pins] < $target - $::env(PORT_CLOCK_TOLERANCE) && $stages < 8} {
+    set name port_clock_${group_index}_$stages
+    insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net $net -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set net [get_nets -of_objects [lindex $pins 0]]
+    incr stages
+    incr port_buffers
+  }
+  puts [format "port registers on %s: %d, %d buffers, %.1f -> %.1f ps against %.1f ps" \
+    $net_name [llength $pins] $stages $before [group_arrival $pins] $target]
+  incr group_index
+}
+detailed_placement
+
 # ---------------------------------------------------------------- repair
-# The budgets are read again on the built tree, so that each port delay
-# counts from the control region's mean arrival.
+# The budgets are read again with the port registers' buffers, so that each
+# port delay counts from the control region's mean arrival.
 source $::env(FLOW_DIR)/top/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -121,6 +198,7 @@ puts $summary [format "%-32s %9.1f ps" "tile clock pins, mean SS" [tile_pin_mean
 puts $summary [format "%-32s %9.1f ps" "control registers, mean SS" [control_mean SS]]
 puts $summary [format "%-32s %9.1f ps" "tile internal latency" $tile_latency]
 puts $summary [format "%-32s %9d" "delay buffers on the branch" $added]
+puts $summary [format "%-32s %9d" "port register clock buffers" $port_buffers]
 
 write_db $::env(OUTPUT)
 

@@ -95,87 +95,6 @@ set inserted 0
 if {$mode eq "func"} {
   global_route -start_incremental
 
-  # ---------------------------------------------------------------- tile clock pins
-  # The first func round brings the tiles' clock pins together on the routed
-  # wires (tile_clock_balance.tcl), before the port registers are matched
-  # to the control region's mean arrival, which it leaves alone.
-  if {[env_flag TILE_CLOCK_BALANCE]} {
-    source $::env(FLOW_DIR)/top/tile_clock_balance.tcl
-    incr inserted [tile_clock_balance $reports/${stage}_tile_clock.txt read_parasitics]
-  }
-
-  # ---------------------------------------------------------------- port registers
-  # Sign-off holds the registers on port paths within 50 ps of the mean
-  # clock arrival. They hang on the control region's ungated leaves, some
-  # 65 ps ahead of a mean that is set mostly by gated registers, so the port
-  # registers of each leaf get a chain of clock buffers of their own.
-  set target [mean_clock_arrival clk SS]
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk ring_clk}} {
-      lappend inputs $port
-    }
-  }
-  set port_pins {}
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_pins [get_property $end endpoint]
-  }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_pins [get_property $end startpoint]
-  }
-  set groups {}
-  foreach pin $port_pins {
-    if {[$pin is_top_level_port] || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
-    if {![llength $clock_pin]} {
-      continue
-    }
-    set times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
-    if {![dict exists $times clk SS]} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    dict set groups [$net getName] [get_full_name $clock_pin] $clock_pin
-  }
-  proc group_arrival {pins} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    foreach pin $pins {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      set total [expr {$total + [dict get $times clk SS] * 1e12}]
-    }
-    return [expr {$total / [llength $pins]}]
-  }
-  set group_index 0
-  dict for {net_name members} $groups {
-    set pins [dict values $members]
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      incr x [lindex $location 0]
-      incr y [lindex $location 1]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-    set before [group_arrival $pins]
-    set stages 0
-    set net [get_nets $net_name]
-    while {[group_arrival $pins] < $target - $::env(PORT_CLOCK_TOLERANCE) && $stages < 8} {
-      set name port_clock_${group_index}_$stages
-      insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net $net -load_pins $pins -location $location \
-        -buffer_name $name -net_name ${name}_net
-      set net [get_nets -of_objects [lindex $pins 0]]
-      incr stages
-      incr inserted
-    }
-    puts [format "port registers on %s: %d, %d buffers, %.1f -> %.1f ps against %.1f ps" \
-      $net_name [llength $pins] $stages $before [group_arrival $pins] $target]
-    incr group_index
-  }
-
   # ---------------------------------------------------------------- scan outputs
   # The stitch joins each of the top's own chains to its scan_out pin
   # straight from the last flop, and every port needs a buffer there.
@@ -199,10 +118,10 @@ if {$mode eq "func"} {
       -buffer_name $name -net_name ${name}_net
     incr inserted
   }
-  puts "ECO: $inserted port register clock and scan output buffers"
+  puts "ECO: $inserted scan output buffers"
   set setup_before [sta::worst_slack -max]
   set hold_before [sta::worst_slack -min]
-  puts [format "ECO after the port buffers: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+  puts [format "ECO after the scan output buffers: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
   global_route -end_incremental
 }
 if {$inserted > 0 || [env_flag REPAIR_DESIGN] || ($mode eq "func" && $setup_before < $::env(SETUP_MARGIN))

@@ -77,15 +77,12 @@ TOP_ROUTE_THREADS    := 12
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_HOLD_MARGIN  := 6
 TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY := 30
-# The first func round's candidates for the buffers at the tiles' clock
-# pins, the least gain in ps for which it takes another option, and its
-# margin in percent on the Liberty's slew and capacitance limits.
-TOP_TILE_CLOCK_BUFFERS := $(foreach vt,R L SL,$(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8,$(cell)_ASAP7_75t_$(vt)))
-TOP_TILE_CLOCK_GAIN := 0.2
+# The first func round's margin in percent on the Liberty's slew and
+# capacitance limits
 TOP_REPAIR_DESIGN_MARGIN := 5
 
-# The port registers' clocks are brought to the mean clock arrival by a
-# chain of buffers of their own, within this tolerance
+# The tree stage brings the port registers' clocks to the mean clock
+# arrival by a chain of buffers of their own, within this tolerance
 TOP_PORT_CLOCK_BUFFER    := BUFx4_ASAP7_75t_R
 TOP_PORT_CLOCK_TOLERANCE := 15
 TOP_CORNERS          := SS TT FF
@@ -107,7 +104,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/buffers.stamp,\
 $(eval $(call content_stamp,$(TOP_BUILD)/clock.stamp,\
   flow/top/clock.py flow/top/cts.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_PLATFORM),\
   $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) \
-  $(TOP_CLOCK_BALANCE_PS) $(TOP_CLOCK_DELAY_BUFFER) $(TOP_HOLD_MARGIN)))
+  $(TOP_CLOCK_BALANCE_PS) $(TOP_CLOCK_DELAY_BUFFER) $(TOP_HOLD_MARGIN) $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.stamp,\
   flow/top/place.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_SETUP_MARGIN)))
@@ -121,9 +118,9 @@ $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
 $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
-  flow/top/eco.tcl flow/top/tile_clock_balance.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
+  flow/top/eco.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) $(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS) \
-  $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE) $(TOP_TILE_CLOCK_BUFFERS) $(TOP_TILE_CLOCK_GAIN) $(TOP_REPAIR_DESIGN_MARGIN)))
+  $(TOP_PORT_CLOCK_BUFFER) $(TOP_REPAIR_DESIGN_MARGIN)))
 $(eval $(call content_stamp,$(TOP_BUILD)/fill.stamp,flow/top/fill.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/gds.stamp,flow/top/gds.py $(TOP_TILE_GDS),))
 $(eval $(call content_stamp,$(TOP_BUILD)/abstract.stamp,flow/top/abstract.tcl $(TOP_SDC) $(TOP_PLATFORM),))
@@ -187,6 +184,7 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_trunk.odb $(TOP_REPORTS)/tile_latency
 	  CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
 	  TILE_CLOCK_LATENCY_PS=$$(cat $(TOP_REPORTS)/tile_latency.txt) CLOCK_BALANCE_PS=$(TOP_CLOCK_BALANCE_PS) \
 	  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE) \
 	  $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/4_2_cts.log 2>&1
 	@cat $(TOP_REPORTS)/cts_summary.txt
 
@@ -244,14 +242,12 @@ TOP_ECO_ENV = $(TOP_ENV) SPEF_PREFIX=$(TOP_BUILD)/5_2_route \
   ROUTE_SUMMARY=$(TOP_REPORTS)/5_2_route_summary.txt ROUTE_DRC=$(TOP_REPORTS)/5_2_route_drc.rpt \
   SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   TILE_PIN_HOLD_UNCERTAINTY=$(TOP_ECO_TILE_PIN_HOLD_UNCERTAINTY) DRT_END_ITERATION=$(TOP_DRT_END_ITERATION) \
-  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE)
+  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER)
 
-# The func round brings the tiles' clock pins together on the routed wires
-# by buffers at the pins (tile_clock_balance.tcl), repairs slew and
-# capacitance and then setup and hold, without routing, and the shift round
-# then routes both rounds' nets and the router's last markers at once.
-TOP_ECO_BALANCE_ENV = TILE_CLOCK_BALANCE=1 TILE_CLOCK_BUFFERS="$(TOP_TILE_CLOCK_BUFFERS)" \
-  TILE_CLOCK_GAIN=$(TOP_TILE_CLOCK_GAIN) REPAIR_DESIGN=1 REPAIR_DESIGN_MARGIN=$(TOP_REPAIR_DESIGN_MARGIN)
+# The func round repairs slew and capacitance and then setup and hold,
+# without routing, and the shift round then routes both rounds' nets and
+# the router's last markers at once.
+TOP_ECO_BALANCE_ENV = REPAIR_DESIGN=1 REPAIR_DESIGN_MARGIN=$(TOP_REPAIR_DESIGN_MARGIN)
 $(TOP_BUILD)/5_3_eco_func.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_route_SS.spef
 	$(TOP_ECO_ENV) INPUT=$(TOP_BUILD)/5_2_route.odb OUTPUT=$@ ECO_MODE=func ECO_ROUTE=0 $(TOP_ECO_BALANCE_ENV) \
 	  ECO_SDC=constraints/whitby_top_func.sdc $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOGS)/5_3_eco_func.log 2>&1
