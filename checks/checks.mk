@@ -148,10 +148,17 @@ CLOCK_TREE = env FLOW_DIR=$(FLOW_DIR) VTS="$(sort $(PLACE_VTS) $(TOP_PLACE_VTS))
   TILE_LIB_PREFIX=$(TILE_BUILD)/whitby_tile
 clock_tree_out = $(CHECKS)/clock_tree_$(notdir $(basename $(1)))
 
-.PHONY: check-clock-tree check-clock-tree-estimate check-clock-tree-negative
+.PHONY: check-clock-tree check-clock-tree-routed check-clock-tree-estimate check-clock-tree-negative
 check-clock-tree: $(CLOCK_TREE_TOP_DB) $(TILE_FINAL) tile-abstract
 	$(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_TOP_DB) TOP_SPEF_PREFIX=$(basename $(CLOCK_TREE_TOP_DB)) \
 	  OUT=$(call clock_tree_out,$(CLOCK_TREE_TOP_DB)) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# The routed tree before any ECO round, which must meet the same limits by
+# its structure alone
+CLOCK_TREE_ROUTED_DB := build/whitby_top/5_2_route.odb
+check-clock-tree-routed: $(CLOCK_TREE_ROUTED_DB:.odb=_SS.spef) $(TILE_FINAL) tile-abstract
+	$(CLOCK_TREE) TOP_DB=$(CLOCK_TREE_ROUTED_DB) TOP_SPEF_PREFIX=$(basename $(CLOCK_TREE_ROUTED_DB)) \
+	  OUT=$(call clock_tree_out,$(CLOCK_TREE_ROUTED_DB)) $(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # Top wires estimated from a global route: for development, never a sign-off result
 check-clock-tree-estimate:
@@ -201,7 +208,7 @@ check-clock-tree-negative: | $(CLOCK_TREE_NEGATIVE)
 .PHONY: checks checks-negative
 checks: check-scan-tile check-scan-top check-xcheck check-vt-tile check-vt-top \
         check-leakage-tile check-leakage-top check-leakage-recovery check-floorplan-tile check-floorplan-top \
-        check-clock-tree
+        check-clock-tree check-clock-tree-routed
 checks-negative: check-scan-negative check-xcheck-negative check-vt-negative check-leakage-negative \
                  check-floorplan-negative check-floorplan-top-negative check-clock-tree-negative
 
