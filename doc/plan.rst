@@ -540,25 +540,41 @@ tile's clock pin lies on the tile's vertical centre line (section 11.3), both
 pins of a pair are half a tile pitch (27.648 um) from their leaf driver, and
 every branch of a level has the same length, from the root down to the 16
 pins. The wires run on M6 and M7 over the tiles, and the buffers sit on the
-channel rows at the height of the clock pins. The longest branch runs about
-415 um from the root to the pins of tiles 0 and 15.
+channel rows at the height of the clock pins. Every branch runs 7.5 tile
+pitches, about 415 um, from the root to its pin, through four buffers.
+
+The trunk's nets are routed at twice the default width and spacing on M4 to
+M7. The status wires described below cross the western tiles in greater
+numbers (30 over tile 0, none over tile 15), and the wider spacing keeps
+their coupling from loading one half of the tree more than the other.
 
 The tree is balanced by its geometry and by nothing else. The routed tree,
 before any ECO, must bring the 16 tile clock pins within 20 ps of each other
 at SS and at FF, and the design aims at 10 ps. No later stage adds a clock
 cell. Each tile builds its own tree from its centre pin.
 
-The control region's branch leaves the root through a buffer in channel 4 and
-a second in channel 0, and the tree builder expands it behind them. Delay
-buffers ahead of that tree in channel 0 bring the control region's mean
-arrival within 30 ps of the tiles' registers, that is the mean tile pin
-arrival plus the tile's internal insertion delay. The registers of the top's
-port paths hang on the control region's ungated leaves, ahead of a mean
-arrival that is set mostly by registers behind clock gates. The tree stage
-therefore gives the port registers on each leaf net a chain of clock
-buffers of their own, until their mean arrival lies within 15 ps of the
-control region's mean, well inside the 50 ps window in which sign-off holds
-the registers on port paths.
+The control region's branch starts at a buffer beside the root in channel 8,
+fed from the clk pin as the root is, so that the root's only loads are the
+two buffers of the second level. It runs through buffers in channels 4 and 0,
+and the tree builder expands it behind channel 0. Delay buffers ahead of that
+tree in channel 0 bring the control region's mean arrival within 30 ps of the
+tiles' registers, that is the mean tile pin arrival plus the tile's internal
+insertion delay, at SS and at FF.
+
+Sign-off holds the top's own registers on port paths within 50 ps of their
+mean clock arrival. The tiles' port registers are held to the same window in
+the tile's own sign-off, around the tile's mean. The top's port registers
+hang on the control region's ungated leaves, ahead of a mean arrival that is
+set mostly by registers behind clock gates. The tree stage therefore gives
+the port registers on each leaf net a chain of clock buffers of their own,
+until their mean arrival lies within 15 ps of the control region's mean.
+
+The control region's paths to tile 0 and the activation hop between tiles 7
+and 8 are the hold paths whose clocks share only the root. Their hold is not
+left to the structure. It is timed with the tiles' models at FF and SS and
+repaired by the top's hold repair, and the clock tree check holds the tile
+pins within 20 ps and the control region within 30 ps of the tiles'
+registers, so that the repair stays small.
 
 The stall broadcast, the reset to the tiles and the 32 status wires
 (``hold_req`` and ``cb_full`` of every tile) run on M6 and M7 as one-cycle

@@ -41,8 +41,9 @@ core = block.getCoreArea()
 # Each tile's clock pin lies on its vertical centre line, so both tiles of a
 # pair are half a tile pitch from their leaf driver, and every branch of a
 # level has the same length from the root down to the pins.
-# The control region hangs off the root through buffers in channels 4 and
-# 0, a load that every tile's path shares. Its own tree, built by the tree
+# The control region's branch starts at a buffer beside the root, fed from
+# the clk pin too, so that the root drives the two halves of the tile tree
+# alike, and runs through buffers in channels 4 and 0. Its own tree, built by the tree
 # builder, then stands in for the three levels below the root and the
 # tiles' internal tree after their clock pins. The buffers sit on the
 # channel rows at the tiles' clock pin height, which the repeaters leave
@@ -120,8 +121,9 @@ for k, iterm in enumerate(tile_pins):
 
 # The control region's registers and clock gates stay on the port's net
 # until they are moved to the branch, which the tree builder then expands.
+head, head_net = buffer("clock_control_8", 8)
 branch, branch_net = buffer("clock_control_4", 4)
-branch.findITerm("A").connect(built[(1, 8)][1])
+branch.findITerm("A").connect(head_net)
 control, control_net = buffer("clock_control_0", 0)
 control.findITerm("A").connect(branch_net)
 for iterm in list(clk.getITerms()):
@@ -129,10 +131,28 @@ for iterm in list(clk.getITerms()):
         continue
     iterm.disconnect()
     iterm.connect(control_net)
+head.findITerm("A").connect(clk)
 
 tcl("global_connect")
-for inst, net in list(built.values()) + [(branch, branch_net), (control, control_net)]:
+branches = [(head, head_net), (branch, branch_net), (control, control_net)]
+for inst, net in list(built.values()) + branches:
     inst.setDoNotTouch(True)
+
+# ---------------------------------------------------------------- wire rule
+# The trunk's wires get twice the width and spacing on the clock layers M4
+# to M7, which halves their resistance and keeps the status and control
+# wires, more of which cross the western tiles, from loading one half of
+# the tree more than the other. M1 to M3 keep the default rule for pin
+# access.
+layers = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
+routing = [layer for layer in layers if layer.getRoutingLevel() <= 7]
+scale = {layer.getName(): 2 if layer.getRoutingLevel() >= 4 else 1 for layer in routing}
+widths = " ".join(f"{layer.getName()} {scale[layer.getName()] * layer.getWidth() / dbu:.3f}" for layer in routing)
+spacings = " ".join(f"{layer.getName()} {scale[layer.getName()] * layer.getSpacing() / dbu:.3f}" for layer in routing)
+tcl(f"create_ndr -name clock_trunk -width {{{widths}}} -spacing {{{spacings}}}")
+trunk_nets = [net for _, net in built.values()] + [head_net, branch_net]
+for net in trunk_nets:
+    tcl(f"assign_ndr -ndr clock_trunk -net {{{net.getName()}}}")
 
 # ---------------------------------------------------------------- report
 with open(os.path.join(os.environ["REPORTS"], "clock_trunk.txt"), "w") as file:
@@ -140,6 +160,11 @@ with open(os.path.join(os.environ["REPORTS"], "clock_trunk.txt"), "w") as file:
         loads = [i.getInst().getName() for i in net.getITerms() if i.isInputSignal()]
         box = inst.getBBox()
         file.write(f"{inst.getName():16s} channel {c:2d} {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
+                   + " ".join(loads) + "\n")
+    for inst, net in branches[:2]:
+        box = inst.getBBox()
+        loads = [i.getInst().getName() for i in net.getITerms() if i.isInputSignal()]
+        file.write(f"{inst.getName():16s} control   {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
                    + " ".join(loads) + "\n")
     box = control.getBBox()
     file.write(f"{control.getName():16s} channel  0 {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
