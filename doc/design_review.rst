@@ -11,7 +11,9 @@ reset and word-format rules of the specification through the same way. Each
 finding below gives its failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or check that covers
 it. Findings 1 to 9 come from the review of the plan and 10 to 15 from the
-second review. The bench runs are named by their ``+test`` argument. A run
+second review. Findings 16 to 19 come from a review of the changed pin and
+clock sections (11.3 and 13), given only the requirements and those
+sections, when the tile's clock pin moved to its centre line. The bench runs are named by their ``+test`` argument. A run
 marked as passed in signoff-tile-1 or a signoff-top run passed in that sign-off
 run, and one marked open has no recorded result yet.
 
@@ -196,3 +198,44 @@ run, and one marked open has no recorded result yet.
        ROWS = 5.
      - swaps and case, at the package's ROWS = 5 only. The layout at
        ROWS = 3 is not run (open)
+   * - 16
+     - The top's activation input register against tile 0's weight port
+       register: the control region may sit 30 ps from the tiles' registers
+       and the port registers 15 ps from the control region, so with tile 0
+       early by up to 20 ps the port registers could spread by 55 ps against
+       the 50 ps window.
+     - major
+     - Section 13 now states the window's reference. Sign-off holds the top's
+       own port registers within 50 ps of their own mean, and the tiles' port
+       registers are held in the tile's sign-off around the tile's mean, so
+       the terms do not add up across the levels. The 30 ps balance holds at
+       SS and at FF.
+     - sign-off's clocks check at each level, clock tree check (open for
+       the new tree)
+   * - 17
+     - The control region's paths to tile 0 and the hop from tile 7 to tile
+       8 share only the root of the tree, so nothing of the uncommon latency
+       is credited back, and their hold could fail at FF.
+     - major
+     - Section 13 now says that the hold of these paths is not left to the
+       structure. They are timed with the tiles' models at SS and FF and
+       repaired by the top's hold repair.
+     - sign-off's hold at FF and SS, flat timing check (open for the new
+       tree)
+   * - 18
+     - The status wires cross tiles 0 to 7 in greater numbers than tiles 8
+       to 15 (30 over tile 0, none over tile 15), and their coupling could
+       load the western half of the tree by about 11 fF and 15 ps.
+     - major
+     - The trunk's nets route at twice the default width and spacing on M4
+       to M7. No later stage may add a clock cell, so a miss of the routed
+       tree is mended at its cause in the tree's structure.
+     - clock tree check on the routed top before any ECO round (open)
+   * - 19
+     - The root drove the second level in channels 4 and 12 and also the
+       control region's branch in channel 4, which loaded the western half
+       by one more buffer input.
+     - minor
+     - The control region's branch starts at its own buffer beside the root,
+       fed from the clk pin, so the root drives the two halves alike.
+     - clock tree check on the routed top before any ECO round (open)
