@@ -539,8 +539,12 @@ drives the clock pins of the two tiles on either side of it. Because every
 tile's clock pin lies on the tile's vertical centre line (section 11.3), both
 pins of a pair are half a tile pitch (27.648 um) from their leaf driver, and
 every branch of a level has the same length, from the root down to the 16
-pins. The wires run on M6 and M7 over the tiles, and the buffers sit on the
-channel rows at the height of the clock pins. Every branch runs 7.5 tile
+pins. The wires run on M6 and M7 over the tiles. The buffers of the lower
+three levels sit on the channel rows at the height of the clock pins. The
+root sits one M6 strap period (5.4 um) above them and the control region's
+branch one period below, in the same gap between strap pairs, so that their
+long runs over the inner and the western tiles keep off the tracks of the
+levels below. Every branch runs 7.5 tile
 pitches, about 415 um, from the root to its pin, through four buffers.
 
 The trunk's nets are routed at twice the default width and spacing on M4 to

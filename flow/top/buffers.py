@@ -131,7 +131,7 @@ for inst in sorted(port_buffers, key=lambda i: port_of(i).getBPins()[0].getBBox(
 # pitches apart); one in every channel would add about 150 ps. The scan enable and test
 # mode broadcasts follow the same rule. Repeaters sit in the channel rows
 # nearest the tile pins that they serve, outside the rows kept for the
-# clock buffers at mid height.
+# clock buffers at the clock pin height.
 repeater = db.findMaster("BUFx12f_ASAP7_75t_R")
 channels = list(range(0, 16, 3))
 broadcast = ["stall", "rst_n", "scan_en", "test_mode"]

@@ -60,7 +60,15 @@ def channel_x(c):
     return tile_box[c].xMin() - channel // 2
 
 
-rows = [r for r in block.getRows() if abs(r.getBBox().yMin() - clock_y) <= 4 * r.getSite().getHeight()]
+# The tree's levels share the rows at the pin height. The root and the
+# control region's branch sit one M6 strap period (5.4 um) above and below
+# it, in the same gap between strap pairs, so that their runs over the
+# inner and the western tiles keep off the tracks of the levels below.
+# Sharing the tracks at the pin height, the inner level-3 branches jogged
+# onto M5 and came 5 to 10 ps later than the outer ones.
+strap_period = round(5.4 * dbu)
+band = {1: strap_period, 2: 0, 3: 0, 4: 0, "control": -strap_period}
+rows = [r for r in block.getRows() if abs(r.getBBox().yMin() - clock_y) <= strap_period + 4 * r.getSite().getHeight()]
 taken = {}
 for inst in block.getInsts():
     if inst.isPlaced() and not inst.getMaster().isBlock():
@@ -68,13 +76,14 @@ for inst in block.getInsts():
         taken.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
 
 
-def place(inst, c):
-    """The free site in channel c nearest the clock pin height."""
+def place(inst, c, offset):
+    """The free site in channel c nearest offset above the clock pin height."""
     width = inst.getMaster().getWidth()
     west = tile_box[c].xMin() - channel
     east = tile_box[c].xMin()
     target = channel_x(c) - width // 2
-    for row in sorted(rows, key=lambda r: abs(r.getBBox().yMin() - clock_y)):
+    height = clock_y + offset
+    for row in sorted(rows, key=lambda r: abs(r.getBBox().yMin() - height)):
         box = row.getBBox()
         site = row.getSite().getWidth()
         if box.xMax() <= west or box.xMin() >= east:
@@ -92,9 +101,9 @@ def place(inst, c):
     raise RuntimeError(f"no room for {inst.getName()} in channel {c}")
 
 
-def buffer(name, c):
+def buffer(name, c, offset):
     inst = odb.dbInst_create(block, trunk, name)
-    place(inst, c)
+    place(inst, c, offset)
     out = odb.dbNet_create(block, name)
     out.setSigType("CLOCK")
     inst.findITerm("Y").connect(out)
@@ -110,7 +119,7 @@ for iterm in tile_pins:
 built = {}
 for level in sorted(nodes):
     for c in nodes[level]:
-        inst, out = buffer(f"clock_{level}_{c}", c)
+        inst, out = buffer(f"clock_{level}_{c}", c, band[level])
         source = clk if level == 1 else built[(level - 1, parent(level, c))][1]
         inst.findITerm("A").connect(source)
         built[(level, c)] = (inst, out)
@@ -121,10 +130,10 @@ for k, iterm in enumerate(tile_pins):
 
 # The control region's registers and clock gates stay on the port's net
 # until they are moved to the branch, which the tree builder then expands.
-head, head_net = buffer("clock_control_8", 8)
-branch, branch_net = buffer("clock_control_4", 4)
+head, head_net = buffer("clock_control_8", 8, band["control"])
+branch, branch_net = buffer("clock_control_4", 4, band["control"])
 branch.findITerm("A").connect(head_net)
-control, control_net = buffer("clock_control_0", 0)
+control, control_net = buffer("clock_control_0", 0, band["control"])
 control.findITerm("A").connect(branch_net)
 for iterm in list(clk.getITerms()):
     if iterm.getInst().getName().startswith("clock_"):

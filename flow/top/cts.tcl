@@ -67,8 +67,12 @@ set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 set branch [$block findInst clock_control_0]
 set feed [$branch findITerm A]
 set location [$branch getLocation]
+# A buffer is added only while the control region is earlier than half the
+# delay that the last buffer added, so that the balance ends on the side
+# nearer to the tiles rather than past them.
 set added 0
-while {$early > $::env(CLOCK_BALANCE_PS) && $added < 12} {
+set step [expr {2.0 * $::env(CLOCK_BALANCE_PS)}]
+while {$early > $step / 2 && $added < 12} {
   set net [$feed getNet]
   set inst [odb::dbInst_create $block $delay_master clock_delay_$added]
   set out [odb::dbNet_create $block clock_delay_$added]
@@ -88,7 +92,9 @@ while {$early > $::env(CLOCK_BALANCE_PS) && $added < 12} {
   $inst setPlacementStatus PLACED
   detailed_placement
   estimate_parasitics -placement
+  set before $early
   set early [expr {[tile_pin_mean] + $tile_latency - [control_mean SS]}]
+  set step [expr {max($before - $early, 2.0 * $::env(CLOCK_BALANCE_PS))}]
   incr added
 }
 puts [format "control region %+.1f ps from the tiles' registers after %d delay buffers" [expr {-$early}] $added]
