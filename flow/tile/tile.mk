@@ -115,7 +115,7 @@ $(eval $(call content_stamp,$(TILE_BUILD)/vt.stamp,\
 $(eval $(call content_stamp,$(TILE_BUILD)/fill.stamp,flow/tile/fill.tcl $(TILE_PLATFORM),))
 $(eval $(call content_stamp,$(TILE_BUILD)/gds.stamp,flow/tile/gds.py,))
 $(eval $(call content_stamp,$(TILE_BUILD)/abstract.stamp,\
-  flow/tile/abstract.tcl $(TILE_SDC) $(TILE_PLATFORM),))
+  flow/tile/abstract.tcl $(TILE_SDC) $(TILE_PLATFORM) $(MODEL_FILES),$(MODEL_SLEWS) $(MODEL_LOADS)))
 $(eval $(call content_stamp,$(TILE_BUILD)/picture.stamp,flow/tile/picture.py,))
 $(eval $(call content_stamp,$(TILE_BUILD)/check.stamp,\
   flow/tile/check.tcl $(TILE_SDC) $(TILE_PLATFORM),))
@@ -237,8 +237,8 @@ $(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/gds.stamp $(TILE_FINAL)
 	@tail -n 2 $(TILE_LOGS)/6_gds.log
 
 # ---------------------------------------------------------------- abstract
-# Each corner's timing model is written in a session of its own, because a
-# session with several corners gives every model the slow clock-to-output.
+# Each corner's timing model is measured in a session of its own, because
+# a session with several corners gives every model the slow clock-to-output.
 TILE_VIEWS := $(TILE_BUILD)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/$(TILE)_$(corner).lib \
   $(TILE_BUILD)/$(TILE)_$(corner).spef) $(TILE_BUILD)/$(TILE).v $(TILE_BUILD)/$(TILE).gds \
   $(TILE_BUILD)/$(TILE)_func.sdc $(TILE_BUILD)/$(TILE)_shift.sdc
@@ -247,9 +247,14 @@ $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL)
 	$(TILE_ENV) INPUT=$(TILE_FINAL) OUTPUT=$@ CORNER=SS VIEW=lef \
 	  $(OPENROAD) flow/tile/abstract.tcl > $(TILE_LOGS)/7_abstract_lef.log 2>&1
 
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL)
-	$(TILE_ENV) INPUT=$(TILE_FINAL) SPEF=$(TILE_BUILD)/6_final_$*.spef OUTPUT=$@ CORNER=$* VIEW=lib \
-	  $(OPENROAD) flow/tile/abstract.tcl > $(TILE_LOGS)/7_abstract_$*.log 2>&1
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL) $(TILE_BUILD)/$(TILE)_func.sdc
+	$(TILE_ENV) CORNER=$* VTS="$(PLACE_VTS)" NETLISTS=$(TILE_BUILD)/6_final.v SPEF=$(TILE_BUILD)/6_final_$*.spef \
+	  TILE_SPEF= SDC=$(TILE_BUILD)/$(TILE)_func.sdc MEASURES=$(TILE_LOGS)/7_abstract_$*_measures.txt \
+	  RAW=$(TILE_LOGS)/7_abstract_$*_raw.lib $(MODEL_SWEEPS) \
+	  sta -threads $(THREADS) -no_splash -exit flow/common/timing_model.tcl > $(TILE_LOGS)/7_abstract_$*.log 2>&1
+	$(MODEL_WRITE) --raw $(TILE_LOGS)/7_abstract_$*_raw.lib --measures $(TILE_LOGS)/7_abstract_$*_measures.txt \
+	  --output $@ >> $(TILE_LOGS)/7_abstract_$*.log 2>&1
+	@tail -n 1 $(TILE_LOGS)/7_abstract_$*.log
 
 $(TILE_BUILD)/$(TILE)_%.spef: $(TILE_FINAL)
 	cp $(TILE_BUILD)/6_final_$*.spef $@
@@ -287,6 +292,30 @@ $(TILE_BUILD)/ci_%.ok: $(TILE_BUILD)/check.stamp $(TILE_BUILD)/3_2_stitch.odb
 .PHONY: tile-early
 tile-early: $(TILE_BUILD)/3_2_stitch.odb
 	signoff run signoff/whitby_tile.toml --early $< --out build/signoff_early_tile
+
+# ---------------------------------------------------------------- port budgets
+# The port-to-pin delays of every tile pin on a routed top, from which the
+# tile's port budgets are set. The databases and views are read as given,
+# so the figures of a stored build can be taken without rebuilding it.
+BUDGET_CORNER    ?= SS
+BUDGET_TOP_DB    ?= build/whitby_top/6_final.odb
+BUDGET_TILE_DB   ?= $(TILE_FINAL)
+BUDGET_TILE_VIEW ?= $(TILE_BUILD)/$(TILE)
+BUDGET_REPORTS   ?= $(TILE_REPORTS)
+BUDGET_ENV = PLACE_VTS="$(PLACE_VTS)" CORNER=$(BUDGET_CORNER)
+
+.PHONY: tile-budgets
+tile-budgets:
+	@mkdir -p $(BUDGET_REPORTS)
+	$(BUDGET_ENV) ROLE=tile OUTPUT=$(BUDGET_REPORTS)/budgets_tile_$(BUDGET_CORNER).json TILE_DB=$(BUDGET_TILE_DB) \
+	  TILE_SPEF=$(basename $(BUDGET_TILE_DB))_$(BUDGET_CORNER).spef TILE_SDC=constraints/$(TILE)_func.sdc \
+	  $(OPENROAD_PYTHON) flow/tile/budgets.py > $(BUDGET_REPORTS)/budgets_tile_$(BUDGET_CORNER).log 2>&1
+	$(BUDGET_ENV) ROLE=top OUTPUT=$(BUDGET_REPORTS)/budgets_$(BUDGET_CORNER).txt \
+	  TILE_FIGURES=$(BUDGET_REPORTS)/budgets_tile_$(BUDGET_CORNER).json \
+	  TILE_LEF=$(BUDGET_TILE_VIEW).lef TILE_LIB=$(BUDGET_TILE_VIEW)_$(BUDGET_CORNER).lib TOP_DB=$(BUDGET_TOP_DB) \
+	  TOP_SPEF=$(basename $(BUDGET_TOP_DB))_$(BUDGET_CORNER).spef TOP_SDC=constraints/whitby_top_func.sdc \
+	  $(OPENROAD_PYTHON) flow/tile/budgets.py > $(BUDGET_REPORTS)/budgets_$(BUDGET_CORNER).log 2>&1
+	@cat $(BUDGET_REPORTS)/budgets_$(BUDGET_CORNER).txt
 
 # ---------------------------------------------------------------- targets
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-vt tile-final tile-gds tile-abstract tile-picture ci-tile
