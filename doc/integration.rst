@@ -289,10 +289,14 @@ ring_clk    west   y = 46.818 um  5.0 ns    10.0 ns    ring node, asynchronous t
 =========== ====== ============== ========= ========== ===================================
 
 Inside the slice, ``clk`` runs from the north pin through the top's tree to
-a buffer at each tile's clock pin. In the layout of signoff-top-10 the tile's
-clock pin lies on its west edge at mid height (y = 56.412 um in the tile, on
-M4). That pin and the top's tree are being moved, so the location and the
-insertion delays below hold for that layout only.
+each tile's clock pin. In the layout of signoff-top-10 the tile's clock pin
+lies on its west edge at mid height (y = 56.412 um in the tile, on M4), and
+the insertion delays below hold for that layout only. The flow at this
+commit places the tile's clock pin on M5 on the tile's vertical centre line
+(x = 25.116 um, y = 59.036 um in the tile), reached by the top from M6, and
+its routed tree brought the 16 pins within 7.9 ps at SS and 6.7 ps at FF
+before any ECO round (run record clock-centre-1). The figures of that layout
+replace these once it is signed off.
 
 5.2 Insertion Delay
 -------------------
