@@ -61,3 +61,37 @@ iterations, 123 of them "Rect Only" on M5 and 12 on M4: the trunk's double
 width on M4 and M5 broke the kit's rectangle-only rule where the wide wires
 met vias and pins. The route was stopped, and the double width and spacing
 kept to M6 and M7, where the trunk crosses the tiles.
+
+Routed tree
+===========
+
+The route with the double width on M6 and M7 reached 0 markers after 17
+iterations. The clock tree check on the routed top before any ECO round
+(``make check-clock-tree-routed``, extracted wires) reads:
+
+.. code-block:: text
+
+   clk arrival at the tile clock pins (ps)
+   mean                        281.1         176.2
+   min                         276.6         172.3
+   max                         284.5         179.0
+   spread                        7.9           6.7
+   spread limit                 pass          pass   (at most 20 ps)
+   control - tiles                               -4.0          -5.4
+   furthest tile - control                       +7.4          +8.2
+   match limit                                   pass          pass   (within +/-30 ps)
+   CLOCK TREE PASS
+
+=================================== ============== ==============
+Routed tree, before any ECO round   SS             FF
+=================================== ============== ==============
+west-edge pins (top-eco-3)          38.8 ps
+centre pins (this run)              7.9 ps         6.7 ps
+control region against the tiles   -16.9 ps after  -4.0 ps at SS,
+                                    the ECO         -5.4 ps at FF
+=================================== ============== ==============
+
+The pins of a pair lie within 0.6 ps of each other. What is left is a
+gradient of 7.9 ps from tile 7 (284.5 ps) and tile 0 down to tile 15
+(276.6 ps). The routed top's own timing before the ECO reads setup +83.5 ps
+at SS and hold +2.6 ps at FF.
