@@ -227,8 +227,8 @@ run, and one marked open has no recorded result yet.
        to 15 (30 over tile 0, none over tile 15), and their coupling could
        load the western half of the tree by about 11 fF and 15 ps.
      - major
-     - The trunk's nets route at twice the default width and spacing on M6
-       and M7, where they cross the tiles, and the root and the control
+     - The trunk's nets route at twice the default spacing on M6 and M7,
+       where they cross the tiles, and the root and the control
        region's branch run one M6 strap period away from the lower levels.
        No later stage may add a clock cell, so a miss of the routed
        tree is mended at its cause in the tree's structure.

@@ -547,8 +547,9 @@ long runs over the inner and the western tiles keep off the tracks of the
 levels below. Every branch runs 7.5 tile
 pitches, about 415 um, from the root to its pin, through four buffers.
 
-The trunk's nets are routed at twice the default width and spacing on M6 and
-M7, where they cross the tiles. The status wires described below cross the western tiles in greater
+The trunk's nets are routed at twice the default spacing on M6 and M7, where
+they cross the tiles, at the default width, since the kit forbids an even
+multiple of the minimum width on those layers. The status wires described below cross the western tiles in greater
 numbers (30 over tile 0, none over tile 15), and the wider spacing keeps
 their coupling from loading one half of the tree more than the other.
 

@@ -148,16 +148,16 @@ for inst, net in list(built.values()) + branches:
     inst.setDoNotTouch(True)
 
 # ---------------------------------------------------------------- wire rule
-# The trunk's wires get twice the width and spacing on M6 and M7, where they
-# run over the tiles, which halves their resistance and keeps the status
-# and control wires, more of which cross the western tiles, from loading one
-# half of the tree more than the other. M1 to M5 keep the default rule,
-# since wide wires there broke the kit's rectangle-only rule on M4 and M5
-# where they met the vias and pins.
+# The trunk's wires get twice the spacing on M6 and M7, where they run over
+# the tiles, which keeps the status and control wires, more of which cross
+# the western tiles, from loading one half of the tree more than the other.
+# The width stays the default: the deck forbids an even multiple of the
+# minimum width on M6 and M7 (M6.W.3, M7.W.3), and wide wires on M4 and M5
+# broke the rectangle-only rule where they met the vias and pins.
 layers = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
 routing = [layer for layer in layers if layer.getRoutingLevel() <= 7]
 scale = {layer.getName(): 2 if layer.getRoutingLevel() >= 6 else 1 for layer in routing}
-widths = " ".join(f"{layer.getName()} {scale[layer.getName()] * layer.getWidth() / dbu:.3f}" for layer in routing)
+widths = " ".join(f"{layer.getName()} {layer.getWidth() / dbu:.3f}" for layer in routing)
 spacings = " ".join(f"{layer.getName()} {scale[layer.getName()] * layer.getSpacing() / dbu:.3f}" for layer in routing)
 tcl(f"create_ndr -name clock_trunk -width {{{widths}}} -spacing {{{spacings}}}")
 trunk_nets = [net for _, net in built.values()] + [head_net, branch_net]
