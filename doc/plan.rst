@@ -552,6 +552,11 @@ they cross the tiles, at the default width, since the kit forbids an even
 multiple of the minimum width on those layers. The status wires described below cross the western tiles in greater
 numbers (30 over tile 0, none over tile 15), and the wider spacing keeps
 their coupling from loading one half of the tree more than the other.
+The global router keeps the whole capacity of M6 and M7, which carry a few
+percent of the top's wires, while M2 to M5 are derated by a quarter for the
+detailed router. The tiles' M6 straps leave some routing cells two tracks
+wide, and a derated cell has no room for a double-spaced run: the trunk's
+branches then detour off the pin height, each by its own amount.
 
 The tree is balanced by its geometry and by nothing else. The routed tree,
 before any ECO, must bring the 16 tile clock pins within 20 ps of each other
@@ -564,7 +569,10 @@ two buffers of the second level. It runs through buffers in channels 4 and 0,
 and the tree builder expands it behind channel 0. Delay buffers ahead of that
 tree in channel 0 bring the control region's mean arrival within 30 ps of the
 tiles' registers, that is the mean tile pin arrival plus the tile's internal
-insertion delay, at SS and at FF.
+insertion delay, at SS and at FF. The tree stage judges this balance, and the
+port registers' chains below, on a global route of the whole top with the
+routing stage's layers, since placement estimates read the trunk's long
+wires far slower than the routed ones.
 
 Sign-off holds the top's own registers on port paths within 50 ps of their
 mean clock arrival. The tiles' port registers are held to the same window in
@@ -572,7 +580,9 @@ the tile's own sign-off, around the tile's mean. The top's port registers
 hang on the control region's ungated leaves, ahead of a mean arrival that is
 set mostly by registers behind clock gates. The tree stage therefore gives
 the port registers on each leaf net a chain of clock buffers of their own,
-until their mean arrival lies within 15 ps of the control region's mean.
+until their mean arrival lies within 15 ps of the control region's mean, or
+within half the last buffer's delay of it, whichever is wider, so that each
+chain ends on the side of the mean nearer to it.
 
 The control region's paths to tile 0 and the activation hop between tiles 7
 and 8 are the hold paths whose clocks share only the root. Their hold is not

@@ -37,19 +37,57 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $::env(CTS_ROOT_BUFFE
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# ---------------------------------------------------------------- estimate
+# The balance and the port registers' match below are judged on a global
+# route of the whole top, on the routing stage's layers and adjustments.
+# Placement estimates read the tile pins 418 ps late at SS against 281 ps on
+# the routed wires of signoff-centre-1, and matched four port registers
+# 64 ps early there. Each new clock buffer's nets are routed incrementally.
+# M6 and M7 keep their whole capacity: they carry 4% and 0.02% of the
+# top's wires, and any derate there closes the double-spaced trunk out of
+# the routing cells that the tiles' M6 straps leave two tracks wide, so
+# that it detours up to 25 um off the pin height.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 $::env(GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M6-M7 $::env(GRT_ADJUSTMENT_UPPER)
+set ::clock_tree_built 1
+platform_parasitics
+estimate_parasitics -placement
+pin_access
+global_route -allow_congestion
+estimate_parasitics -global_routing
+# Each edit runs between global_route -start_incremental and reestimate,
+# which routes its nets and estimates again outside the incremental mode.
+# The edits and the legalizer leave nets marked invalid, which the global
+# route's estimate does not clear and the resizer then refuses (EST-0104):
+# a placement estimate clears them first.
+proc reestimate {} {
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 # ---------------------------------------------------------------- balance
 # A tile's registers see the clock its internal latency after its pin, so
 # the control region's registers are held to the mean tile pin arrival plus
 # that latency, at the slow corner. A control region that comes early gets
 # delay buffers ahead of its tree in channel 0; one that comes late cannot
 # be mended here and stops the stage.
-set ::clock_tree_built 1
-estimate_parasitics -placement
+# Each tile pin's arrival at SS is taken midway between its early and late
+# figure, as sign-off and the tile's latency take a register's. The late
+# figure alone read the pins about 20 ps later, and the control region,
+# balanced to it, came 16.8 ps after the tiles' registers on the global
+# route's estimate.
 proc tile_pin_mean {} {
+  sta::worst_slack_cmd max
   set total 0.0
   set pins [get_pins -of_objects [get_cells -filter "ref_name == whitby_tile" *] -filter "name == clk"]
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk SS]} {
+      error "tile clock pin [get_full_name $pin] has no rising clk arrival at SS"
+    }
+    set total [expr {$total + [dict get $times clk SS] * 1e12}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -73,6 +111,7 @@ set location [$branch getLocation]
 set added 0
 set step [expr {2.0 * $::env(CLOCK_BALANCE_PS)}]
 while {$early > $step / 2 && $added < 12} {
+  global_route -start_incremental
   set net [$feed getNet]
   set inst [odb::dbInst_create $block $delay_master clock_delay_$added]
   set out [odb::dbNet_create $block clock_delay_$added]
@@ -91,7 +130,7 @@ while {$early > $step / 2 && $added < 12} {
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   detailed_placement
-  estimate_parasitics -placement
+  reestimate
   set before $early
   set early [expr {[tile_pin_mean] + $tile_latency - [control_mean SS]}]
   set step [expr {max($before - $early, 2.0 * $::env(CLOCK_BALANCE_PS))}]
@@ -106,7 +145,7 @@ puts [format "control region %+.1f ps from the tiles' registers after %d delay b
 # on each leaf net get a chain of clock buffers of their own.
 source $::env(FLOW_DIR)/top/timing.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set target [mean_clock_arrival clk SS]
 set inputs {}
 foreach port [all_inputs] {
@@ -151,6 +190,28 @@ proc group_arrival {pins} {
   }
   return [expr {$total / [llength $pins]}]
 }
+# The buffer is made in the database, as the balance's are: the resizer's
+# insert_buffer stops on EST-0104 under the global route's parasitics.
+set port_master [[ord::get_db] findMaster $::env(PORT_CLOCK_BUFFER)]
+proc insert_clock_buffer {name net pins location} {
+  set block [ord::get_db_block]
+  set feed [sta::sta_to_db_net $net]
+  set inst [odb::dbInst_create $block $::port_master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $out
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
 set dbu [$block getDbUnitsPerMicron]
 set group_index 0
 set port_buffers 0
@@ -167,11 +228,22 @@ dict for {net_name members} $groups {
   set before [group_arrival $pins]
   set stages 0
   set net [get_nets $net_name]
-  while {[group_arrival $pins] < $target - $::env(PORT_CLOCK_TOLERANCE) && $stages < 8} {
+  # A stage is added while the group lies more than the tolerance, and more
+  # than half the last stage's delay, before the target, so that the match
+  # ends on the nearer side of it. The first stage's delay is taken as twice
+  # the tolerance until it is measured.
+  set error [expr {$target - $before}]
+  set step [expr {2.0 * $::env(PORT_CLOCK_TOLERANCE)}]
+  while {$error > max($::env(PORT_CLOCK_TOLERANCE), $step / 2.0) && $stages < 8} {
     set name port_clock_${group_index}_$stages
-    insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net $net -load_pins $pins -location $location \
-      -buffer_name $name -net_name ${name}_net
+    global_route -start_incremental
+    insert_clock_buffer $name $net $pins $location
     set net [get_nets -of_objects [lindex $pins 0]]
+    detailed_placement
+    reestimate
+    set now [expr {$target - [group_arrival $pins]}]
+    set step [expr {max($error - $now, 1.0)}]
+    set error $now
     incr stages
     incr port_buffers
   }
@@ -179,21 +251,26 @@ dict for {net_name members} $groups {
     $net_name [llength $pins] $stages $before [group_arrival $pins] $target]
   incr group_index
 }
-detailed_placement
 
 # ---------------------------------------------------------------- repair
 # The budgets are read again with the port registers' buffers, so that each
-# port delay counts from the control region's mean arrival.
+# port delay counts from the control region's mean arrival. Hold into the
+# tiles may need more buffers than the repair's default cap of 20% of the
+# instances, as at global route.
 source $::env(FLOW_DIR)/top/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 
 # ---------------------------------------------------------------- report
-estimate_parasitics -placement
+# Every figure below is on the global route's estimate.
+estimate_parasitics -global_routing
 set reports $::env(REPORTS)
 report_clock_skew > $reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 10 > $reports/cts_setup.txt
@@ -211,15 +288,25 @@ puts $summary [format "%-32s %9.1f ps" "tile internal latency" $tile_latency]
 puts $summary [format "%-32s %9d" "delay buffers on the branch" $added]
 puts $summary [format "%-32s %9d" "port register clock buffers" $port_buffers]
 
-write_db $::env(OUTPUT)
-
-# As after placement, the routed estimate of the strip-long wires is
-# reported beside the placement one and changes nothing.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# The port registers against the target at both corners, as sign-off
+# holds them within its window of the mean at every corner
 foreach corner {SS FF} {
-  puts $summary [format "%-32s %9.1f ps" "setup WNS $corner (global route)" [sta::worst_slack -max -corner $corner]]
-  puts $summary [format "%-32s %9.1f ps" "hold WNS $corner (global route)" [sta::worst_slack -min -corner $corner]]
+  set corner_target [mean_clock_arrival clk $corner]
+  set low 1e9
+  set high -1e9
+  dict for {net_name members} $groups {
+    foreach pin [dict values $members] {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $times clk $corner]} {
+        error "port register clock pin [get_full_name $pin] has no rising clk arrival at $corner"
+      }
+      set off [expr {[dict get $times clk $corner] * 1e12 - $corner_target}]
+      set low [expr {min($low, $off)}]
+      set high [expr {max($high, $off)}]
+    }
+  }
+  puts $summary [format "%-32s %+9.1f %+9.1f ps" "port registers - mean, $corner" $low $high]
 }
 close $summary
+
+write_db $::env(OUTPUT)

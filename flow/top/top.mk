@@ -64,6 +64,7 @@ TOP_SCAN_RING_CHAINS := 2
 
 # routing: repair margins at global route
 TOP_GRT_ADJUSTMENT   := 0.25
+TOP_GRT_ADJUSTMENT_UPPER := 0
 TOP_GRT_SETUP_MARGIN := 10
 TOP_GRT_HOLD_MARGIN  := 10
 TOP_DRT_END_ITERATION := 30
@@ -101,7 +102,8 @@ $(eval $(call content_stamp,$(TOP_BUILD)/buffers.stamp,\
 $(eval $(call content_stamp,$(TOP_BUILD)/clock.stamp,\
   flow/top/clock.py flow/top/cts.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_PLATFORM),\
   $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_CTS_ROOT_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_CLUSTER_DIAMETER) \
-  $(TOP_CLOCK_BALANCE_PS) $(TOP_CLOCK_DELAY_BUFFER) $(TOP_HOLD_MARGIN) $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE)))
+  $(TOP_CLOCK_BALANCE_PS) $(TOP_CLOCK_DELAY_BUFFER) $(TOP_HOLD_MARGIN) $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE) \
+  $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_ADJUSTMENT_UPPER)))
 $(eval $(call content_stamp,$(TOP_BUILD)/place.stamp,\
   flow/top/place.tcl flow/top/timing.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
   $(TOP_PLACE_DENSITY) $(TOP_PLACE_OVERFLOW) $(TOP_SETUP_MARGIN)))
@@ -111,7 +113,7 @@ $(eval $(call content_stamp,$(TOP_BUILD)/stitch.stamp,\
   $(SCAN_LIMIT) $(TOP_SCAN_FIRST_BIT) $(TOP_SCAN_CLK_CHAINS) $(TOP_SCAN_RING_CHAINS) $(TOP_PORT_CLOCK_BUFFER)))
 $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
   flow/top/grt.tcl flow/top/timing.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
-  $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN)))
+  $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_ADJUSTMENT_UPPER) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN)))
 $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
@@ -183,6 +185,7 @@ $(TOP_BUILD)/4_2_cts.odb: $(TOP_BUILD)/4_1_trunk.odb $(TOP_REPORTS)/tile_latency
 	  TILE_CLOCK_LATENCY_PS=$$(cat $(TOP_REPORTS)/tile_latency.txt) CLOCK_BALANCE_PS=$(TOP_CLOCK_BALANCE_PS) \
 	  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE) \
+	  GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ADJUSTMENT_UPPER=$(TOP_GRT_ADJUSTMENT_UPPER) \
 	  $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/4_2_cts.log 2>&1
 	@cat $(TOP_REPORTS)/cts_summary.txt
 
@@ -197,7 +200,7 @@ $(TOP_BUILD)/4_3_stitch.odb: $(TOP_BUILD)/stitch.stamp $(TOP_BUILD)/4_2_cts.odb
 
 # ---------------------------------------------------------------- routing
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/4_3_stitch.odb
-	$(TOP_ENV) INPUT=$(TOP_BUILD)/4_3_stitch.odb OUTPUT=$@ GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/4_3_stitch.odb OUTPUT=$@ GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ADJUSTMENT_UPPER=$(TOP_GRT_ADJUSTMENT_UPPER) \
 	  SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
 	  $(TOP_OPENROAD) flow/top/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
 	@grep -h "Total overflow\|^\[INFO GRT-0096\]" $(TOP_LOGS)/5_1_grt.log | tail -n 2
