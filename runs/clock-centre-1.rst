@@ -24,8 +24,19 @@ review's four findings and their answers are rows 16 to 19 of the design
 review: the control region's branch starts at its own buffer beside the root,
 and the trunk routes at twice the default width and spacing.
 
-The tile rebuilt with the centre pin kept setup +5.5 ps at SS and hold
-+5.8 ps at FF in the flow's final timing.
+The tile rebuilt with the centre pin gave SIGNOFF PASS (28 checks, the
+record within its 2%):
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 168 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=4030.7 ... power_mw=11.231 period_ns=1 setup_slack_ns=0.005463 hold_slack_ns=0.005775
+   SIGNOFF PASS whitby_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its tree now starts at the tile's centre: setup +5.5 ps at SS and hold
++5.8 ps at FF (+5.2 and +4.5 ps with the west pin), and 4,030.7 um2 of cells
+(4,070.6 um2).
 
 Attempts at global route
 ========================
@@ -95,3 +106,75 @@ The pins of a pair lie within 0.6 ps of each other. What is left is a
 gradient of 7.9 ps from tile 7 (284.5 ps) and tile 0 down to tile 15
 (276.6 ps). The routed top's own timing before the ECO reads setup +83.5 ps
 at SS and hold +2.6 ps at FF.
+
+ECO rounds and sign-off
+=======================
+
+The three ECO rounds on the branch, still with the earlier models and the
+30 ps of hold uncertainty at the tile clock pins, changed 1,881 cells (the
+first func round, hold buffers), 9 cells (shift) and none (the second func
+round). The routed and the final databases hold the same 379 cells on clock
+nets, so no round added a clock cell. The final layout reads setup +83.5 ps
+at SS and hold +3.3 ps at FF, and its clock tree check reads a spread of
+7.9 ps at SS and 6.7 ps at FF, with the control region 3.9 and 5.4 ps before
+the tiles' registers.
+
+Sign-off of that top (``signoff run signoff/whitby_top.toml --record``,
+run signoff-centre-1) failed:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 411 s
+           fail port_skew/func/SS/clk: 0.064398 ns (at most 0.05), layer_table[66]$_SDFFE_PN0P_/CLK at 0.4628, mean 0.5272; 4 of 73 port registers over
+   FAIL  drc          3 of 5 items passed, 856 s
+           fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (660.34, 60.24) in whitby_top, ...
+           fail rule/M7.W.3: 9 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (74.70, 60.27) in whitby_top, ...
+   ERROR power        0 of 1 items passed, 212 s
+           error run: macro.report: there is no file build/signoff/whitby_tile/report.json
+   SIGNOFF FAIL whitby_top (not signed off): 24 passed; failed: power, ir, drc, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +83.5 ps and hold +3.3 ps passed in both modes at every corner, as did
+routing, LVS, equivalence and the gate-level runs. The three causes, each
+for the next run of the branch:
+
+- The trunk's double width on M6 and M7 is an even multiple of the layers'
+  minimum width, which the kit's deck forbids (M6.W.3, M7.W.3). The rule must
+  keep the default width (or an odd multiple) and widen only the spacing.
+- Four port registers lie 64 ps before their mean at SS. The tree stage
+  matched the port register groups on placement estimates, which read the
+  tile pins at 418 ps against 281 ps on the routed wires, so its decisions
+  do not hold on the route. The match must be made on a closer estimate of
+  the clock wires, after the global route at the latest.
+- Power, IR drop and the level check read the tile's sign-off report from
+  ``build/signoff/whitby_tile``, which ``make signoff-tile`` writes; the
+  tile's sign-off of this branch was written to another folder.
+
+The branch is therefore not merged, and the layout of signoff-top-10 stays
+the signed-off one.
+
+With the other changes of this pass
+===================================
+
+The same tree with the measured tile models, the clock gates' Liberty
+reading and the shift round of the main line (branch ``merge-test``) was
+taken to global route twice:
+
+- With the measured models, hold into the tiles is no longer hidden by the
+  model, and the global route's hold repair found 3,392 endpoints and
+  stopped on its cap of 20% of the instances (RSZ-0060, 5,166 buffers). With
+  the cap at 50% it added 6,345 buffers and read setup +80.1 ps at SS and
+  hold +9.7 ps at FF, with no overflow.
+- With the trunk at the default width and twice the spacing on M6 and M7
+  (the width fix for M6.W.3 and M7.W.3), the clock tree check on the global
+  route's estimate failed: the tile pins spread 26.8 ps at SS and 22.9 ps at
+  FF, and every pin arrives about 50 ps later than in the branch's run
+  (381 to 408 ps at SS), while the control region stays within 2.7 ps of
+  the tiles' registers.
+
+The width fix alone, on the branch's earlier models (1,605 hold buffers at
+global route), gave a spread of 11.4 ps at SS and 10.3 ps at FF, with the
+pins at 382 to 394 ps at SS. So the default width costs about 40 ps of
+insertion and 2 ps of spread against the double width. The rest of the
+26.8 ps comes with the 6,345 hold buffers of the measured models, and the
+next attempts keep those buffers off the trunk's rows and tracks, or give
+the trunk an odd multiple of the width (3x).
