@@ -13,7 +13,10 @@ specification or the reason for none, and the bench run or check that covers
 it. Findings 1 to 9 come from the review of the plan and 10 to 15 from the
 second review. Findings 16 to 19 come from a review of the changed pin and
 clock sections (11.3 and 13), given only the requirements and those
-sections, when the tile's clock pin moved to its centre line. The bench runs are named by their ``+test`` argument. A run
+sections, when the tile's clock pin moved to its centre line. Findings 20
+to 22 come from a review of the changed paragraphs of section 13, given the
+same way, when the global route's derate and the tree stage's estimate
+changed. The bench runs are named by their ``+test`` argument. A run
 marked as passed in signoff-tile-1 or a signoff-top run passed in that sign-off
 run, and one marked open has no recorded result yet.
 
@@ -241,3 +244,31 @@ run, and one marked open has no recorded result yet.
      - The control region's branch starts at its own buffer beside the root,
        fed from the clk pin, so the root drives the two halves alike.
      - clock tree check on the routed top before any ECO round (open)
+   * - 20
+     - A double-spaced run takes two M6 tracks. Where the routing cell at the
+       pin height has two free tracks and three levels' runs overlap (over
+       the east half of tile 2, from the second, third and leaf levels), two
+       runs must leave the row even at whole capacity, so keeping M6 and M7
+       underated does not rule detours out.
+     - minor
+     - Section 13 now says that whole capacity does not rule such detours
+       out, that the tree stage routes with the routing stage's layers and
+       adjustments, and that the clock tree check judges every layout on the
+       global route's estimate and on the routed top.
+     - clock tree check on the global route's estimate and on the routed top
+   * - 21
+     - The text called the M6 straps over the tiles the tiles' own, while the
+       tiles route on M1 to M5 only and section 11.3 names them the top's.
+     - minor
+     - Section 13 now names them the top's M6 straps over the tiles.
+     - none needed
+   * - 22
+     - The port registers' chain rule was said to end on the side of the
+       mean nearer to it. With a 20 ps step and a start 72 ps early, the
+       chain stops 12 ps early where one more buffer would end 8 ps late.
+     - minor
+     - Section 13 now gives the bound that the rule keeps (the tolerance or
+       half the last buffer's delay, about 23 ps with the chains' buffers)
+       instead of the nearer side. The 50 ps window of sign-off is not at
+       risk.
+     - sign-off's clocks check (port registers within 50 ps of the mean)

@@ -554,9 +554,14 @@ numbers (30 over tile 0, none over tile 15), and the wider spacing keeps
 their coupling from loading one half of the tree more than the other.
 The global router keeps the whole capacity of M6 and M7, which carry a few
 percent of the top's wires, while M2 to M5 are derated by a quarter for the
-detailed router. The tiles' M6 straps leave some routing cells two tracks
-wide, and a derated cell has no room for a double-spaced run: the trunk's
-branches then detour off the pin height, each by its own amount.
+detailed router. A double-spaced run takes two M6 tracks, and the top's M6
+straps over the tiles leave some routing cells near the pin height with few
+free tracks, which the status wires share. Under the derate the trunk's
+branches detoured off the pin height, each by its own amount. Whole capacity
+does not rule such detours out where the lower levels' runs overlap, so the
+clock tree check on the global route's estimate and on the routed top judges
+every layout. The tree stage routes with the routing stage's layers and
+adjustments, and the trunk carries its spacing rule from the trunk stage on.
 
 The tree is balanced by its geometry and by nothing else. The routed tree,
 before any ECO, must bring the 16 tile clock pins within 20 ps of each other
@@ -581,8 +586,8 @@ hang on the control region's ungated leaves, ahead of a mean arrival that is
 set mostly by registers behind clock gates. The tree stage therefore gives
 the port registers on each leaf net a chain of clock buffers of their own,
 until their mean arrival lies within 15 ps of the control region's mean, or
-within half the last buffer's delay of it, whichever is wider, so that each
-chain ends on the side of the mean nearer to it.
+within half the last buffer's delay of it, whichever is wider. With buffers
+of 35 to 45 ps at SS, a chain then ends within about 23 ps of the mean.
 
 The control region's paths to tile 0 and the activation hop between tiles 7
 and 8 are the hold paths whose clocks share only the root. Their hold is not
