@@ -585,9 +585,12 @@ the tile's own sign-off, around the tile's mean. The top's port registers
 hang on the control region's ungated leaves, ahead of a mean arrival that is
 set mostly by registers behind clock gates. The tree stage therefore gives
 the port registers on each leaf net a chain of clock buffers of their own,
-until their mean arrival lies within 15 ps of the control region's mean, or
-within half the last buffer's delay of it, whichever is wider. With buffers
-of 35 to 45 ps at SS, a chain then ends within about 23 ps of the mean.
+and the global route stage does the same after the scan stitch, which makes
+the first and last register of each chain port registers too. A chain
+grows until its registers' mean arrival lies within 15 ps of the control
+region's mean, or within half the last buffer's delay of it, whichever is
+wider. With buffers of 35 to 45 ps at SS, a chain then ends within about
+23 ps of the mean.
 
 The control region's paths to tile 0 and the activation hop between tiles 7
 and 8 are the hold paths whose clocks share only the root. Their hold is not

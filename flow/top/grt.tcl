@@ -60,8 +60,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/top/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/top/port_clock.tcl
 source $::env(FLOW_DIR)/top/timing.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1

@@ -112,8 +112,9 @@ $(eval $(call content_stamp,$(TOP_BUILD)/stitch.stamp,\
   flow/top/stitch.py flow/common/scan.py $(TOP_PLATFORM),\
   $(SCAN_LIMIT) $(TOP_SCAN_FIRST_BIT) $(TOP_SCAN_CLK_CHAINS) $(TOP_SCAN_RING_CHAINS) $(TOP_PORT_CLOCK_BUFFER)))
 $(eval $(call content_stamp,$(TOP_BUILD)/grt.stamp,\
-  flow/top/grt.tcl flow/top/timing.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
-  $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_ADJUSTMENT_UPPER) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN)))
+  flow/top/grt.tcl flow/top/port_clock.tcl flow/top/timing.tcl flow/top/report.tcl $(TOP_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_PLATFORM),\
+  $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_ADJUSTMENT_UPPER) $(TOP_GRT_SETUP_MARGIN) $(TOP_GRT_HOLD_MARGIN) \
+  $(TOP_PORT_CLOCK_BUFFER) $(TOP_PORT_CLOCK_TOLERANCE)))
 $(eval $(call content_stamp,$(TOP_BUILD)/route.stamp,flow/top/route.tcl $(TOP_PLATFORM),$(TOP_DRT_END_ITERATION) $(TOP_ROUTE_THREADS)))
 $(eval $(call content_stamp,$(TOP_BUILD)/extract.stamp,flow/top/extract.tcl flow/top/routed_timing.tcl $(TOP_PLATFORM),))
 $(eval $(call content_stamp,$(TOP_BUILD)/eco.stamp,\
@@ -202,6 +203,7 @@ $(TOP_BUILD)/4_3_stitch.odb: $(TOP_BUILD)/stitch.stamp $(TOP_BUILD)/4_2_cts.odb
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/4_3_stitch.odb
 	$(TOP_ENV) INPUT=$(TOP_BUILD)/4_3_stitch.odb OUTPUT=$@ GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_ADJUSTMENT_UPPER=$(TOP_GRT_ADJUSTMENT_UPPER) \
 	  SETUP_MARGIN=$(TOP_GRT_SETUP_MARGIN) HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
+	  PORT_CLOCK_BUFFER=$(TOP_PORT_CLOCK_BUFFER) PORT_CLOCK_TOLERANCE=$(TOP_PORT_CLOCK_TOLERANCE) \
 	  $(TOP_OPENROAD) flow/top/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
 	@grep -h "Total overflow\|^\[INFO GRT-0096\]" $(TOP_LOGS)/5_1_grt.log | tail -n 2
 	@cat $(TOP_REPORTS)/5_1_grt_summary.txt
