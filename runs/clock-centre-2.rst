@@ -163,3 +163,33 @@ the chain ends:
 The global route again reads setup +97.3 ps at SS and hold +9.2 ps at FF,
 and its clock tree estimate spreads the pins 6.5 ps at SS and 6.7 ps at FF
 with the control region +17.2 ps after the tiles' registers.
+
+Second route
+============
+
+The route reached 0 markers after 17 iterations in 70 minutes at 12
+threads. The clock tree check on the routed top before any ECO round:
+
+.. code-block:: text
+
+   spread                       11.7           9.7
+   spread limit                 pass          pass   (at most 20 ps)
+   control - tiles                               +6.2          +2.6
+   furthest tile - control                      -11.9          -7.3
+   match limit                                   pass          pass   (within +/-30 ps)
+   CLOCK TREE PASS
+
+The port registers on the routed wires, read as after the first route, now
+lie within the window at both corners:
+
+=========== ============ ================= =================
+Corner      Top's mean   Earliest          Latest
+=========== ============ ================= =================
+SS          527.2 ps     511.3 ps (-15.9)  551.4 ps (+24.2)
+FF          310.2 ps     300.7 ps (-9.5)   322.8 ps (+12.6)
+=========== ============ ================= =================
+
+Against clock-centre-1, whose trunk ran at twice the width on M6 and M7,
+the pins spread 11.7 ps at SS against 7.9 ps, within the check's 20 ps but
+above the design's aim of 10 ps, and arrive 10 ps earlier (270.9 ps
+against 281.1 ps).
