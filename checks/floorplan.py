@@ -21,8 +21,9 @@ SIDES = {
         "north": ["wgt_valid", "wgt_kind", "wgt_data", "wgt_credit", "wgt_cb_credit"],
         "south": ["res_valid", "res_data", "res_credit", "scan_en", "test_mode", "scan_in", "scan_out"],
         "west":  ["act_in_valid", "act_in_ahead", "act_in_last", "act_in_swap", "act_in_data",
-                  "clk", "rst_n", "stall", "hold_req", "cb_full"],
+                  "rst_n", "stall", "hold_req", "cb_full"],
         "east":  ["act_out_valid", "act_out_ahead", "act_out_last", "act_out_swap", "act_out_data"],
+        "centre": ["clk"],
     },
     "top": {
         "north": ["wgt_valid", "wgt_kind", "wgt_data", "wgt_credit", "wgt_cb_credit", "clk"],
@@ -216,6 +217,13 @@ def side_of(box):
     return touching
 
 
+# A centre pin touches no edge and lies within one track pitch of the
+# die's vertical centre line.
+def on_centre_line(box, layer):
+    pitch = layer.getPitch() if layer.getPitch() else layer.getPitchX()
+    return not side_of(box) and abs(box.xCenter() - die.xCenter()) <= pitch
+
+
 def wanted_side(name):
     match = re.match(r"^(.*?)(\[(\d+)\])?$", name)
     base = match.group(1)
@@ -254,6 +262,10 @@ for bterm in block.getBTerms():
         wanted = wanted_side(name)
         if wanted is None:
             failures.append(f"port {name} has no side in the floorplan table")
+        elif wanted == "centre":
+            if not on_centre_line(box, bpin.getBoxes()[0].getTechLayer()):
+                wrong_side.append(f"{name} at x {um(box.xCenter()):.3f} um on {'/'.join(side_of(box)) or 'no edge'}, "
+                                  f"wants the centre line at {um(die.xCenter()):.3f} um")
         elif wanted not in side_of(box):
             wrong_side.append(f"{name} on {'/'.join(side_of(box)) or 'no edge'}, wants {wanted}")
 say(f"pins: {len(positions)} signal pins, {len(wrong_side)} on a wrong side, {len(high_pins)} above their layer")

@@ -50,3 +50,6 @@ clock-centre-1,top,final,83.5,0.0,3.3,0,0,,4fe3ec3
 signoff-centre-1,top,signoff,83.5,0.0,3.3,0,11,2111.2,4fe3ec3
 clock-centre-1,top,grt,73.0,0.0,9.5,0,,,d07f6ba
 clock-centre-1,top,grt,68.8,0.0,8.7,0,,,f5ee85b
+clock-centre-2,top,grt,97.3,0.0,9.2,0,,,f9cfbd1
+clock-centre-2,top,grt,97.3,0.0,9.2,0,,,48bdcbe
+clock-centre-2,top,route,111.9,0.0,4.1,,0,,48bdcbe
