@@ -16,9 +16,12 @@ The slice runs on ``clk`` (1.0 GHz at SS, 0.63 V, 100 C) and its ring node
 on ``ring_clk`` (200 MHz, asynchronous to ``clk``). Every port is registered
 at the slice's side, except that a ring byte passes through the node's logic
 on its way to the forwarding register. The port protocols and the reset
-rules are specified in Whitby-GEMM Ports and Registers. The figures below
-belong to the layout signed off in run signoff-top-10 (commit ``ed8d8f2``),
-and the views handed over are that run's.
+rules are specified in Whitby-GEMM Ports and Registers. The clock figures
+of section 5 belong to the layout signed off in run signoff-centre-2 (commit
+``c4fed3d``). The other figures below, and the views that were compared
+with flat timing, belong to the layout signed off in run signoff-top-10
+(commit ``ed8d8f2``), as each section says, until the release run replaces
+them all.
 
 2. Views
 ========
@@ -289,39 +292,35 @@ ring_clk    west   y = 46.818 um  5.0 ns    10.0 ns    ring node, asynchronous t
 =========== ====== ============== ========= ========== ===================================
 
 Inside the slice, ``clk`` runs from the north pin through the top's tree to
-each tile's clock pin. In the layout of signoff-top-10 the tile's clock pin
-lies on its west edge at mid height (y = 56.412 um in the tile, on M4), and
-the insertion delays below hold for that layout only. The flow at this
-commit places the tile's clock pin on M5 on the tile's vertical centre line
-(x = 25.116 um, y = 59.036 um in the tile), reached by the top from M6, and
-its routed tree brought the 16 pins within 7.9 ps at SS and 6.7 ps at FF
-before any ECO round (run record clock-centre-1). The figures of that layout
-replace these once it is signed off.
+each tile's clock pin, an M5 pin on the tile's vertical centre line
+(x = 25.116 um, y = 59.036 um in the tile), which the top reaches from M6.
+In the layout of signoff-top-10 the pin lay on the tile's west edge at mid
+height (y = 56.412 um in the tile, on M4).
 
 5.2 Insertion Delay
 -------------------
 
-The insertion delays of signoff-top-10 (commit ``ed8d8f2``) are below, from
-its clock tree check and its sign-off report, in ps from the clock pin of the
-slice. Each register's figure is taken midway between its early and late
-arrival.
+The insertion delays of the signoff-centre-2 layout are below, from its
+clock tree check on the final database and its sign-off report, in ps from
+the clock pin of the slice. Each register's figure is taken midway between
+its early and late arrival.
 
 ============================================ ======================== ========================
 Point                                        SS mean (min to max)     FF mean (min to max)
 ============================================ ======================== ========================
-tile clock pins                              306.5 (302.9 to 311.0)   189.2 (182.2 to 198.0)
-tile registers, from the tile's clock pin    272.2                    151.9
-tile registers, from the slice's clock pin   578.7                    341.1
-top's registers on clk                       561.8 (492.6 to 586.8)   334.8 (296.1 to 349.6)
-top's port registers on clk, from that mean  at most 16.8             at most 11.4
-registers on ring_clk                        182.1 (139.0 to 186.0)   97.5 (75.8 to 100.7)
+tile clock pins                              270.9 (265.2 to 276.9)   168.5 (163.8 to 173.4)
+tile registers, from the tile's clock pin    250.0                    139.2
+tile registers, from the slice's clock pin   521.0                    307.7
+top's registers on clk                       527.2 (459.6 to 551.6)   310.2 (273.3 to 324.3)
+top's port registers on clk, from that mean  at most 23.6             at most 12.1
+registers on ring_clk                        185.1 (141.1 to 191.2)   98.8 (76.1 to 102.6)
 ============================================ ======================== ========================
 
-The 16 tile clock pins lie within 8.1 ps of each other at SS and 15.8 ps at
-FF, and the top's registers on ``clk`` arrive 16.9 ps (SS) and 6.2 ps (FF)
-ahead of the tiles' registers. For the chip's clock tree the slice is one
-sink on ``clk`` with about 560 to 580 ps of insertion delay at SS (335 to
-341 ps at FF), and one on ``ring_clk`` with about 182 ps (98 ps).
+The 16 tile clock pins lie within 11.7 ps of each other at SS and 9.7 ps at
+FF, and the top's registers on ``clk`` arrive 6.3 ps (SS) and 2.5 ps (FF)
+after the tiles' registers. For the chip's clock tree the slice is one sink
+on ``clk`` with about 520 to 530 ps of insertion delay at SS (308 to 310 ps
+at FF), and one on ``ring_clk`` with about 185 ps (99 ps).
 
 5.3 Port Budgets
 ----------------

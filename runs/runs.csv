@@ -53,3 +53,5 @@ clock-centre-1,top,grt,68.8,0.0,8.7,0,,,f5ee85b
 clock-centre-2,top,grt,97.3,0.0,9.2,0,,,f9cfbd1
 clock-centre-2,top,grt,97.3,0.0,9.2,0,,,48bdcbe
 clock-centre-2,top,route,111.9,0.0,4.1,,0,,48bdcbe
+signoff-centre-2,tile,signoff,5.5,0.0,5.8,0,0,4030.7,c4fed3d
+signoff-centre-2,top,signoff,111.8,0.0,5.6,0,0,1946.0,c4fed3d
