@@ -37,9 +37,13 @@ core = block.getCoreArea()
 #   level 2  channels 4, 12   (four tile pitches from the root)
 #   level 3  channels 2, 6, 10, 14
 #   level 4  channels 1, 3, ..., 15, each driving the clock pins of the
-#            tile east of it and the tile west of that
-# The control region hangs off the root through buffers in channels 4 and
-# 0, a load that every tile's path shares. Its own tree, built by the tree
+#            tiles on both sides of it
+# Each tile's clock pin lies on its vertical centre line, so both tiles of a
+# pair are half a tile pitch from their leaf driver, and every branch of a
+# level has the same length from the root down to the pins.
+# The control region's branch starts at a buffer beside the root, fed from
+# the clk pin too, so that the root drives the two halves of the tile tree
+# alike, and runs through buffers in channels 4 and 0. Its own tree, built by the tree
 # builder, then stands in for the three levels below the root and the
 # tiles' internal tree after their clock pins. The buffers sit on the
 # channel rows at the tiles' clock pin height, which the repeaters leave
@@ -56,7 +60,15 @@ def channel_x(c):
     return tile_box[c].xMin() - channel // 2
 
 
-rows = [r for r in block.getRows() if abs(r.getBBox().yMin() - clock_y) <= 4 * r.getSite().getHeight()]
+# The tree's levels share the rows at the pin height. The root and the
+# control region's branch sit one M6 strap period (5.4 um) above and below
+# it, in the same gap between strap pairs, so that their runs over the
+# inner and the western tiles keep off the tracks of the levels below.
+# Sharing the tracks at the pin height, the inner level-3 branches jogged
+# onto M5 and came 5 to 10 ps later than the outer ones.
+strap_period = round(5.4 * dbu)
+band = {1: strap_period, 2: 0, 3: 0, 4: 0, "control": -strap_period}
+rows = [r for r in block.getRows() if abs(r.getBBox().yMin() - clock_y) <= strap_period + 4 * r.getSite().getHeight()]
 taken = {}
 for inst in block.getInsts():
     if inst.isPlaced() and not inst.getMaster().isBlock():
@@ -64,13 +76,14 @@ for inst in block.getInsts():
         taken.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
 
 
-def place(inst, c):
-    """The free site in channel c nearest the clock pin height."""
+def place(inst, c, offset):
+    """The free site in channel c nearest offset above the clock pin height."""
     width = inst.getMaster().getWidth()
     west = tile_box[c].xMin() - channel
     east = tile_box[c].xMin()
     target = channel_x(c) - width // 2
-    for row in sorted(rows, key=lambda r: abs(r.getBBox().yMin() - clock_y)):
+    height = clock_y + offset
+    for row in sorted(rows, key=lambda r: abs(r.getBBox().yMin() - height)):
         box = row.getBBox()
         site = row.getSite().getWidth()
         if box.xMax() <= west or box.xMin() >= east:
@@ -88,9 +101,9 @@ def place(inst, c):
     raise RuntimeError(f"no room for {inst.getName()} in channel {c}")
 
 
-def buffer(name, c):
+def buffer(name, c, offset):
     inst = odb.dbInst_create(block, trunk, name)
-    place(inst, c)
+    place(inst, c, offset)
     out = odb.dbNet_create(block, name)
     out.setSigType("CLOCK")
     inst.findITerm("Y").connect(out)
@@ -106,7 +119,7 @@ for iterm in tile_pins:
 built = {}
 for level in sorted(nodes):
     for c in nodes[level]:
-        inst, out = buffer(f"clock_{level}_{c}", c)
+        inst, out = buffer(f"clock_{level}_{c}", c, band[level])
         source = clk if level == 1 else built[(level - 1, parent(level, c))][1]
         inst.findITerm("A").connect(source)
         built[(level, c)] = (inst, out)
@@ -117,19 +130,39 @@ for k, iterm in enumerate(tile_pins):
 
 # The control region's registers and clock gates stay on the port's net
 # until they are moved to the branch, which the tree builder then expands.
-branch, branch_net = buffer("clock_control_4", 4)
-branch.findITerm("A").connect(built[(1, 8)][1])
-control, control_net = buffer("clock_control_0", 0)
+head, head_net = buffer("clock_control_8", 8, band["control"])
+branch, branch_net = buffer("clock_control_4", 4, band["control"])
+branch.findITerm("A").connect(head_net)
+control, control_net = buffer("clock_control_0", 0, band["control"])
 control.findITerm("A").connect(branch_net)
 for iterm in list(clk.getITerms()):
     if iterm.getInst().getName().startswith("clock_"):
         continue
     iterm.disconnect()
     iterm.connect(control_net)
+head.findITerm("A").connect(clk)
 
 tcl("global_connect")
-for inst, net in list(built.values()) + [(branch, branch_net), (control, control_net)]:
+branches = [(head, head_net), (branch, branch_net), (control, control_net)]
+for inst, net in list(built.values()) + branches:
     inst.setDoNotTouch(True)
+
+# ---------------------------------------------------------------- wire rule
+# The trunk's wires get twice the spacing on M6 and M7, where they run over
+# the tiles, which keeps the status and control wires, more of which cross
+# the western tiles, from loading one half of the tree more than the other.
+# The width stays the default: the deck forbids an even multiple of the
+# minimum width on M6 and M7 (M6.W.3, M7.W.3), and wide wires on M4 and M5
+# broke the rectangle-only rule where they met the vias and pins.
+layers = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
+routing = [layer for layer in layers if layer.getRoutingLevel() <= 7]
+scale = {layer.getName(): 2 if layer.getRoutingLevel() >= 6 else 1 for layer in routing}
+widths = " ".join(f"{layer.getName()} {layer.getWidth() / dbu:.3f}" for layer in routing)
+spacings = " ".join(f"{layer.getName()} {scale[layer.getName()] * layer.getSpacing() / dbu:.3f}" for layer in routing)
+tcl(f"create_ndr -name clock_trunk -width {{{widths}}} -spacing {{{spacings}}}")
+trunk_nets = [net for _, net in built.values()] + [head_net, branch_net]
+for net in trunk_nets:
+    tcl(f"assign_ndr -ndr clock_trunk -net {{{net.getName()}}}")
 
 # ---------------------------------------------------------------- report
 with open(os.path.join(os.environ["REPORTS"], "clock_trunk.txt"), "w") as file:
@@ -137,6 +170,11 @@ with open(os.path.join(os.environ["REPORTS"], "clock_trunk.txt"), "w") as file:
         loads = [i.getInst().getName() for i in net.getITerms() if i.isInputSignal()]
         box = inst.getBBox()
         file.write(f"{inst.getName():16s} channel {c:2d} {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
+                   + " ".join(loads) + "\n")
+    for inst, net in branches[:2]:
+        box = inst.getBBox()
+        loads = [i.getInst().getName() for i in net.getITerms() if i.isInputSignal()]
+        file.write(f"{inst.getName():16s} control   {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
                    + " ".join(loads) + "\n")
     box = control.getBBox()
     file.write(f"{control.getName():16s} channel  0 {box.xMin() / dbu:9.3f} {box.yMin() / dbu:8.3f}  "
