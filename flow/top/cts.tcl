@@ -41,12 +41,10 @@ detailed_placement
 # The balance and the port registers' match below are judged on a global
 # route of the whole top, on the routing stage's layers and adjustments.
 # Placement estimates read the tile pins 418 ps late at SS against 281 ps on
-# the routed wires of signoff-centre-1, and matched four port registers
-# 64 ps early there. Each new clock buffer's nets are routed incrementally.
-# M6 and M7 keep their whole capacity: they carry 4% and 0.02% of the
-# top's wires, and any derate there closes the double-spaced trunk out of
-# the routing cells that the tiles' M6 straps leave two tracks wide, so
-# that it detours up to 25 um off the pin height.
+# the routed wires of signoff-centre-1. Each new clock buffer's nets are
+# routed incrementally. M6 and M7 keep their whole capacity, as at global
+# route, where a derate there let the double-spaced trunk detour up to
+# 25 um off the pin height.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 $::env(GRT_ADJUSTMENT)
 set_global_routing_layer_adjustment M6-M7 $::env(GRT_ADJUSTMENT_UPPER)

@@ -31,8 +31,9 @@ foreach repeater [get_cells *_repeater_*] {
 # above, as the trunk was built.
 # M6 and M7 keep their whole capacity. They carry 4% and 0.02% of the
 # top's wires, and with the 25% derate of the lower layers on them the
-# trunk's double-spaced runs found no room in the routing cells that the
-# tiles' M6 straps leave two tracks wide: its branches detoured up to 25 um
+# trunk's double-spaced runs found no room in the routing cells near the pin
+# height, between the top's M6 straps over the tiles, which the status wires
+# share: its branches detoured up to 25 um
 # off the pin height, and the tile pins spread 26.8 ps at SS on the global
 # route's estimate (6.5 ps with M6 and M7 underated, and 24.9 ps at 10%).
 set_routing_layers -signal M2-M7 -clock M4-M7
