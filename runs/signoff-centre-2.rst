@@ -75,13 +75,19 @@ the ECO                        tile pins          and after)
 Project checks
 ==============
 
-``make signoff`` ran the project's own checks on the same layout beside the
-sign-off runs. At the time of this record these had passed: the scan shift
-of both levels (every chain bit by bit), the four-state reset check, the
-idle gate check (12 runs), the Vt mix and leakage of both levels, the
+``make signoff`` then ran on the same build folder to its end without an
+error. Beside the sign-off of both levels, whose top run now compared the
+new record (``PASS  record  17 of 17``, ``SIGNOFF PASS whitby_top: 30
+passed``), it ran the project's own checks, which all passed: the scan
+shift of both levels (every chain bit by bit), the four-state reset check,
+the idle gate check (12 runs), the Vt mix and leakage of both levels, the
 floorplan checks of both levels, the clock tree check on the routed and the
-final top (11.7 ps and 9.7 ps, control region +6.3 and +2.5 ps), and flat
+final top (11.7 ps and 9.7 ps, control region +6.3 and +2.5 ps), flat
 timing (setup +5.46 ps at SS and hold +5.82 ps at FF, both inside the
-tiles). The top's measured models, the model timing check and the tally
-were still running, and the run's own sign-off of the top, which compares
-the record, had not started.
+tiles), the model timing check on the new views (``MODEL PASS``, the top's
+models within -0.04 ps of flat timing on setup at SS), and the tally of each
+level. ``make ci`` ran from a clean clone of the branch at ``c4fed3d`` with
+an empty HOME to its end without an error.
+
+The layout was built stage by stage from stored databases, not from a fresh
+clone, so this run stands for neither the clean rebuild nor the release.
