@@ -712,9 +712,32 @@ BUFx2 of about 28 ps each on 1,565 of the 1,952 weight inputs and on 15 of the
 16 ``res_credit`` inputs. The outputs take the top's BUFx2 output buffer into
 4 fF, at most 40.5 ps. Another layout of the top can place its hold buffers
 differently, so the figures hold for this layout and are measured again on the
-next. The hold budgets stay at 0, since the earliest change reaches a tile pin
+next.
+
+The same target measured the centre-pin top of run signoff-centre-2 (commit
+``c4fed3d``) at SS. Its tiles' references lie 11.1 to 22.7 ps before the
+top's, and fewer hold buffers stand ahead of the tile pins (628 of the 1,968
+weight and ``res_credit`` inputs have one, none has more).
+
+================================= ====== ======== =========== ======== ========
+Port group                        Pins   Delay    With offset Top      Sum
+================================= ====== ======== =========== ======== ========
+wgt_valid, wgt_kind, wgt_data in  1,952  63.0 ps  85.7 ps     350 ps   435.7 ps
+wgt_credit, wgt_cb_credit out     32     40.2 ps  40.2 ps     350 ps   390.2 ps
+res_credit in                     16     31.4 ps  54.1 ps     400 ps   454.1 ps
+res_valid, res_data out           528    38.9 ps  38.9 ps     400 ps   438.9 ps
+================================= ====== ======== =========== ======== ========
+
+Every sum lies within the budgets above, which are kept: derived from this
+layout they would be 440, 395, 455 and 440 ps, and the kept figures leave the
+tile 5 to 45 ps less time at these ports, the pessimistic side. The control
+and status paths take 359.3 ps (``stall``), 394.4 ps (``rst_n``) and
+431.1 ps (``hold_req``) on this layout, within their 700 ps.
+
+The hold budgets stay at 0, since the earliest change reaches a tile pin
 17.9 ps after the tile's reference (12.4 ps at FF) and the top's port 25.2 ps
-after the top's reference (9.8 ps at FF).
+after the top's reference (9.8 ps at FF) on signoff-top-10, and 34.3 ps
+(13.9 ps at FF) and 12.0 ps (5.4 ps at FF) on signoff-centre-2.
 
 The tile rebuilt from synthesis with these budgets is the same layout as
 before, since its repair never worked on these ports, and it gives SIGNOFF

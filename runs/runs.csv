@@ -55,3 +55,4 @@ clock-centre-2,top,grt,97.3,0.0,9.2,0,,,48bdcbe
 clock-centre-2,top,route,111.9,0.0,4.1,,0,,48bdcbe
 signoff-centre-2,tile,signoff,5.5,0.0,5.8,0,0,4030.7,c4fed3d
 signoff-centre-2,top,signoff,111.8,0.0,5.6,0,0,1946.0,c4fed3d
+tile-budgets-2,top,budgets,,,,,,,c4fed3d
