@@ -16,12 +16,10 @@ The slice runs on ``clk`` (1.0 GHz at SS, 0.63 V, 100 C) and its ring node
 on ``ring_clk`` (200 MHz, asynchronous to ``clk``). Every port is registered
 at the slice's side, except that a ring byte passes through the node's logic
 on its way to the forwarding register. The port protocols and the reset
-rules are specified in Whitby-GEMM Ports and Registers. The clock figures
-of section 5 belong to the layout signed off in run signoff-centre-2 (commit
-``c4fed3d``). The other figures below, and the views that were compared
-with flat timing, belong to the layout signed off in run signoff-top-10
-(commit ``ed8d8f2``), as each section says, until the release run replaces
-them all.
+rules are specified in Whitby-GEMM Ports and Registers. Every figure below
+belongs to the layout signed off in run signoff-centre-2 (commit
+``c4fed3d``), and is read from its sign-off reports, its tallies, its
+project checks and its views.
 
 2. Views
 ========
@@ -51,9 +49,9 @@ below.
        on the final database.
    * - Liberty
      - ``whitby_X_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``flow/X/abstract.tcl`` (``write_timing_model``) on the final database
-       with the SPEF of its own corner and the func constraints without input
-       drivers, one corner per session.
+     - ``flow/common/timing_model.tcl`` measures the final netlist with the
+       SPEF of its own corner and the func SDC view, one corner per session,
+       and ``flow/common/timing_model.py`` writes the model.
    * - netlist
      - ``whitby_X.v``
      - ``flow/X/fill.tcl`` writes the final database's netlist, taps and fill
@@ -86,46 +84,52 @@ constraints, one corner a session, with the derates on the checks, tables
 over the clock slew and the load, and an early clock-to-output group. The
 top's model is measured on the flat slice. The model timing check compares
 every port's slack through each model with the same slack read flat, and
-fails where a model reads more than 2 ps better. On the views of the
-signoff-top-10 layout the worst figures, model less flat in ps, are below
-(run record model-timing-1). A positive figure is optimistic.
+fails where a model reads more than 2 ps better. On the views of this
+layout the worst figures, model less flat in ps, are below. The tile's are
+the worst over the constraints' drivers and four points of clock slew,
+input slew and load that the top presents. A positive figure is optimistic.
 
-=========== ============================== ==============================
-Model       Setup at SS against flat       Hold at FF against flat
-=========== ============================== ==============================
-whitby_tile +0.11                          +0.12
-whitby_top  -0.03                          -0.84
-=========== ============================== ==============================
+=========== ===================== ===================== =====================
+Model       Setup at SS           Hold at FF            Clock-to-output,
+                                                        SS and FF
+=========== ===================== ===================== =====================
+whitby_tile +0.01                 +0.07                 +1.25
+whitby_top  -0.04                 -1.02                 -0.74
+=========== ===================== ===================== =====================
 
-The models were written from the func constraints, so the shift mode is not
-modelled and must be timed on the netlists and SPEF. With weak drivers (the
-constraints' BUFx4) the tile's model reads up to 15.7 ps pessimistic at SS,
-and above about 50 fF on a tile output its early clock-to-output reads up to
-3 ps optimistic.
+The tile's +1.25 ps is its early clock-to-output at a 30 fF load. Above
+about 50 fF its early clock-to-output read up to 3 ps optimistic on the
+views of signoff-top-10 (run record model-timing-1). With the constraints'
+BUFx4 drivers the models read up to 5.7 ps (tile) and 12.0 ps (top)
+pessimistic at SS. The models were written from the func constraints, so
+the shift mode is not modelled and must be timed on the netlists and SPEF.
+Flat timing of the slice, with the tiles read from their netlists and SPEF,
+gives setup +5.46 ps at SS in func and hold +5.82 ps at FF in both modes,
+both on paths inside the tiles, and +111.82 ps and +6.25 ps on the slice's
+ports.
 
 The SDC views count the port budgets from one register, the one nearest the
-mean clock arrival at the level's registers at SS. In func these are
-``bubbles[31]$_SDFFE_PN0P_/CLK`` for ``clk`` and
-``u_ring_regs.layer_q[22]$_SDFFE_PN0P_/CLK`` for ``ring_clk`` at the top, and
-``u_weight_port.entry[664]$_DFFE_PP_/CLK`` in the tile. The top's shift view
-counts from ``u_sequencer.cb_full_q[12]$_DFF_P_/CLK`` instead, which the
-flow's timer picks because it passes no clock edge through a clock gate whose
-test enable is held at 1. Read with that view, the activation inputs and the
-top's scan inputs show hold -20.5 ps at FF and -13.3 ps at SS in shift,
-where sign-off, which picks the func register in both modes, reads +5.8 ps
-and +23.6 ps. The shift view of that layout must therefore not be used as it
-stands. Its port delays should be taken against the func view's reference
-registers. The flow now reads the clock gates' Liberty so that a gate whose
-test enable is held passes its clock, and the shift view that it writes
-counts from sign-off's register (run record eco-shift-1).
+mean clock arrival at the level's registers at SS. In func and in shift these
+are ``layer_table[125]$_SDFFE_PN0P_/CLK`` for ``clk`` and
+``cfg_address[3]$_SDFFE_PP1P_/CLK`` for ``ring_clk`` at the top, and
+``codebook[170]$_DFF_P_/CLK`` in the tile, the registers that sign-off picks
+at SS in both modes. Sign-off picks the register again for each corner, and
+at FF it counts from ``u_act_input.pin_data_q[45]$_DFF_P_/CLK`` and
+``u_ring_regs.dirty_q[4]$_SDFF_PN0_/CLK`` at the top and from
+``g_row[1].u_mac_row.g_slot[2].double_q[1]$_DFF_P_/CLK`` in the tile.
+With the views, the worst hold at FF reads +6.22 ps at the top and +4.55 ps
+in the tile, on the same paths where sign-off reads +5.61 ps and +5.78 ps.
+The shift view of the signoff-top-10 layout counted the top's budgets from
+another register than sign-off, which the flow no longer does (run record
+eco-shift-1).
 
 Some figures rest on estimates. Leakage comes from the kit's TT
 Liberty without temperature or IR correction. The IR figures feed each bump
 as points on the M9 straps under its pad, with an ideal supply behind them.
-The power that sign-off reports, 184.7 mW at TT for the workload (11.28 mW
+The power that sign-off reports, 183.3 mW at TT for the workload (11.23 mW
 for each tile), comes from a simulation without cell delays and leaves out
-glitch power. The tally puts the slice's leakage at TT at 79.4 uW, of which
-each tile has 4.2 uW after its Vt recovery (15.6 uW before).
+glitch power. The tally puts the slice's leakage at TT at 79.2 uW, of which
+each tile has 4.2 uW after its Vt recovery (15.8 uW before).
 
 3. Outline, Pins and Layers
 ===========================
@@ -161,8 +165,7 @@ Interface         Edge   Layer Order
 weight ports      north  M5    per tile, from x = 27.540 + 55.296 k to 76.692 + 55.296 k:
                                ``wgt_valid[k]``, ``wgt_kind[k]``, ``wgt_data`` bits 120 k to
                                120 k + 119, ``wgt_credit[k]``, ``wgt_cb_credit[k]``
-core clock        north  M5    ``clk`` at x = 466.836, above channel 8 (layout of
-                               signoff-top-10)
+core clock        north  M5    ``clk`` at x = 466.836, above channel 8
 result drains and south  M5    per tile, from x = 27.732 + 55.296 k to 75.780 + 55.296 k:
 tile scan                      ``res_valid[k]``, then the ``res_data`` bits 32 k to 32 k + 31
                                interleaved with ``scan_in`` and ``scan_out`` bits 16 k to
@@ -259,15 +262,15 @@ section 4.3.
 -----------
 
 The specification's limit of 3% static IR drop per rail is shared between
-the levels, whose drops add. The shares and the figures of signoff-top-10
-are below.
+the levels, whose drops add. The shares and the figures of sign-off are
+below.
 
 ========== ========= ====================== ======================
 Level      Share     VDD                    VSS
 ========== ========= ====================== ======================
-tile       0.5%      0.31% (2.18 mV)        0.33% (2.32 mV)
-top        2.5%      1.39% (9.75 mV)        1.34% (9.36 mV)
-sum        3.0%      1.70%                  1.67%
+tile       0.5%      0.34% (2.35 mV)        0.34% (2.40 mV)
+top        2.5%      1.38% (9.69 mV)        1.33% (9.30 mV)
+sum        3.0%      1.72%                  1.67%
 ========== ========= ====================== ======================
 
 The analysis holds the supply ideal at the bumps, so nothing of the 3% is
@@ -333,16 +336,16 @@ capture edge. Inputs are timed as driven by a BUFx4 and outputs with a 4 fF
 load. The minimum delay is 0 on every port, so data at an input may change
 no earlier than the mean clock arrival at the slice's registers. Any skew between a neighbour's registers and the slice's port
 registers is spent from these budgets. The budgets and the slack that the
-slice keeps inside beyond them (``make tally`` on the views of
-signoff-top-10, func, setup at SS and hold at FF) are below.
+slice keeps inside beyond them (``make tally`` on the views, func, setup at
+SS and hold at FF) are below.
 
 ================ ============== ======= ======= ================= ==============
 Interface        Neighbour      Input   Output  Setup slack SS    Hold slack FF
 ================ ============== ======= ======= ================= ==============
-weight ports     weight buffer  350 ps  350 ps  +263.3, +429.5    +27.9, +71.9
-result drains    vector unit    400 ps  400 ps  +235.0, +313.2    +28.1, +82.1
-activation input gather stage   550 ps  500 ps  +116.1, +275.2    +6.2, +67.4
-register ring    ring nodes     2.5 ns  2.5 ns  +1838.8, +2291.4  +15.5, +55.0
+weight ports     weight buffer  350 ps  350 ps  +287.2, +414.3    +6.2, +64.5
+result drains    vector unit    400 ps  400 ps  +258.7, +331.0    +11.1, +62.1
+activation input gather stage   550 ps  500 ps  +111.8, +279.4    +19.3, +65.6
+register ring    ring nodes     2.5 ns  2.5 ns  +1840.8, +2288.6  +11.9, +57.6
 ================ ============== ======= ======= ================= ==============
 
 Each slack pair gives the inputs first. The weight and result ports lead
@@ -434,14 +437,14 @@ short or run on never writes. ``ring_out_data`` is meaningless while
 Whitby-GEMM Ports and Registers, sections 11 and 12.
 
 Each ring port has 2.5 ns outside the slice, and a ring byte passes through
-the node's command and read-data logic inside, where it keeps more than
-1.8 ns of setup slack at SS (section 5.3). The node's neighbours are the
-previous and the next node of the chip's ring, on the same ``ring_clk``.
+the node's command and read-data logic inside, where it keeps 1.84 ns of
+setup slack at SS (section 5.3). The node's neighbours are the previous and
+the next node of the chip's ring, on the same ``ring_clk``.
 
 9. Known Weaknesses
 ===================
 
-The points below are open in the layout of signoff-top-10 and bear on
+The points below are open in the layout of signoff-centre-2 and bear on
 integration.
 
 .. list-table::
@@ -450,26 +453,26 @@ integration.
 
    * - Weakness
      - Effect on integration
-   * - The shift SDC view of the top counts its port budgets from another
-       register than sign-off (section 2.1).
-     - Timed with that view, the activation and the top's scan inputs show
-       hold -20.5 ps at FF in shift. The func view's reference registers
-       must be used for shift.
-   * - The agreement of the timing models with flat timing is not yet
-       recorded, and the tile's model reads hold into a tile about 21 ps
-       better than flat timing.
-     - The slice is timed flat, or with the model comparison check's figure
-       as margin.
-   * - The top's tree does not balance the tiles by its structure. Buffers
-       at the tile clock pins, added by the ECO, bring the pins within
-       8.1 ps at SS and 15.8 ps at FF.
-     - A rebuild of the top depends on that ECO script, and the insertion
-       delays of section 5.2 hold for this layout only.
-   * - The tile's weight and drain budgets allow 10 ps of wire beyond the
-       top's budgets, and the top's port buffers add about 15 to 25 ps that
-       neither budget covers.
-     - Their delay is included in the top's weight and result slacks of
-       section 5.3, which stay above 230 ps at SS.
+   * - The tile keeps +5.5 ps of setup at SS and +5.8 ps of hold at FF,
+       alone and read flat in the slice.
+     - Clock uncertainty or derate that the chip adds beyond the slice's
+       own (section 5.1) is taken from these margins inside the tiles, where
+       it cannot be repaired from outside the macro.
+   * - The tree's balance rests on the global router keeping the trunk on
+       its rows at the tile clock pins' height. The routed tree spreads the
+       pins 11.7 ps at SS, above the design's aim of 10 ps, and fresh global
+       routes of its earlier databases spread them 16.3 and 22.4 ps.
+     - The insertion delays of section 5.2 hold for this layout only. A
+       rebuilt top must pass its clock tree check again and give its own
+       figures.
+   * - The timing models are func only, and the top's Liberty views are
+       about 15.6 MB each.
+     - Shift is timed on the netlists and SPEF (section 2.1).
+   * - The SDC views fix the reference register that sign-off picks at SS,
+       and sign-off picks another at FF (section 2.1).
+     - Hold at FF read with the views differs from sign-off's by up to
+       1.2 ps. The tile's view reads less (+4.55 ps against +5.78 ps), and
+       the top's view 0.6 ps more (+6.22 ps against +5.61 ps).
    * - With a new codebook for every slice the bench measures 800 vectors
        per 1,000 cycles against the port's limit of 842.
      - The sustained rate with changing codebooks is below one vector per
@@ -478,6 +481,10 @@ integration.
        (section 2.1).
      - A full DRC and a device-level LVS of the slice are still to be run,
        at the latest in the chip's own runs.
+   * - The layout was built stage by stage in a stored build folder, and
+       ``make signoff`` from a fresh clone at its commit has not been run.
+     - The views are those of that build folder. A full rebuild must give
+       the same views before these figures stand for it.
    * - One run of the ECO's func round stopped with a Tcl dictionary error
        that did not recur on the same inputs.
      - A rebuild of the top may need that stage rerun.
