@@ -17,9 +17,11 @@ on ``ring_clk`` (200 MHz, asynchronous to ``clk``). Every port is registered
 at the slice's side, except that a ring byte passes through the node's logic
 on its way to the forwarding register. The port protocols and the reset
 rules are specified in Whitby-GEMM Ports and Registers. Every figure below
-belongs to the layout signed off in run signoff-centre-2 (commit
-``c4fed3d``), and is read from its sign-off reports, its tallies, its
-project checks and its views.
+belongs to release 1.0, built and signed off from a clean checkout in
+run release-1 (commit ``c7ad447``), and is read from its sign-off reports,
+its tallies, its project checks and its views. The same figures were first
+measured on the layout of run signoff-centre-2 (commit ``c4fed3d``), built
+stage by stage; release-1 gave each of them again.
 
 2. Views
 ========
@@ -303,7 +305,7 @@ height (y = 56.412 um in the tile, on M4).
 5.2 Insertion Delay
 -------------------
 
-The insertion delays of the signoff-centre-2 layout are below, from its
+The insertion delays of the release-1 layout are below, from its
 clock tree check on the final database and its sign-off report, in ps from
 the clock pin of the slice. Each register's figure is taken midway between
 its early and late arrival.
@@ -444,7 +446,7 @@ the next node of the chip's ring, on the same ``ring_clk``.
 9. Known Weaknesses
 ===================
 
-The points below are open in the layout of signoff-centre-2 and bear on
+The points below are open in release 1.0 and bear on
 integration.
 
 .. list-table::
@@ -481,10 +483,7 @@ integration.
        (section 2.1).
      - A full DRC and a device-level LVS of the slice are still to be run,
        at the latest in the chip's own runs.
-   * - The layout was built stage by stage in a stored build folder, and
-       ``make signoff`` from a fresh clone at its commit has not been run.
-     - The views are those of that build folder. A full rebuild must give
-       the same views before these figures stand for it.
    * - One run of the ECO's func round stopped with a Tcl dictionary error
-       that did not recur on the same inputs.
+       that did not recur on the same inputs. The release run's rounds ran
+       through.
      - A rebuild of the top may need that stage rerun.
