@@ -26,3 +26,9 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 5668
+
+# Release 1.1 power recovery: at most 9.5 mW at TT under the workload,
+# 15% below release 1.0's 11.23 mW, with every other target kept.
+[[goal]]
+figure = "power_mw"
+max = 9.5

@@ -74,3 +74,9 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 105386
+
+# Release 1.1 power recovery: at most 156 mW at TT under the workload,
+# sixteen tiles at 9.5 mW and the top's own 3.6 mW of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 156
