@@ -89,13 +89,15 @@ Each tile contains the units below.
 ========================= ==================================================================
 Unit                      Function
 ========================= ==================================================================
-weight port               port register, weight FIFO with fall-through, credit returns
+weight port               port register, weight FIFO with fall-through and write gates,
+                          credit returns
 codebook                  two banks of ROWS x 16 x 8 bits in flops, loader, bank pointer
 lookup                    index register, 16:1 entry select, bank select, zero gating,
                           activation select
 MAC rows                  ROWS rows of four 8 x 8 signed multipliers, a four-product sum and
                           a 32-bit accumulator
-drain                     ROWS x 32-bit holding registers, result port with valid and credit
+drain                     ROWS x 32-bit holding registers behind a copy gate, result port
+                          with valid and credit
 tile control              stall register, hold request, idle and load clock gates
 ========================= ==================================================================
 
@@ -322,13 +324,48 @@ The control region's netlist holds 2,594 flops in both domains together,
 against the 2,680 estimated. The chains are stitched after placement.
 
 Clock gates are ASAP7 ICG cells behind the ``whitby_clock_gate`` wrapper, with
-``scan_en`` as their test enable. Each bank of the codebook is written in
-CB_WORDS groups, one per codebook word, and each group has its own gate,
-enabled only in the cycle in which its word is written. The S1 to S4 registers
-of a tile have an idle gate, enabled when a valid vector is in S0 to S3 and the
-pipeline advances, so an idle or frozen tile stops the clock of its datapath
-from S1 to S4. The per-stage valid and last flags are not gated. No codebook
-flop has a reset.
+``scan_en`` as their test enable. A gate's enable is sampled while the clock is
+low, so every enable below is decoded from registers of the tile and never
+from a port in the same cycle. A tile holds the gates listed in the table
+below.
+
+================ ======= ========================== ================================ ============
+Gate             Count   Registers behind it        Enable                           Flops
+================ ======= ========================== ================================ ============
+codebook load    12      one codebook word group    load word in the port register,  1,280
+                         of one bank                its word slot, shadow bank
+FIFO write       11      one weight FIFO entry      weight word in the port register 1,320
+                                                    and the write pointer at the
+                                                    entry
+drain copy       1       the ROWS holding           copy of the accumulators at the  160
+                         registers                  end of a layer
+idle             ROWS    S1 to S4 of one MAC row    a valid vector in S0 to S3 and   196 each
+                                                    the pipeline advancing
+================ ======= ========================== ================================ ============
+
+Each bank of the codebook is written in CB_WORDS groups, one per codebook word,
+and each group's gate opens only in the cycle in which its word is written. A
+FIFO entry is written, and its gate opens, in every cycle in which the port
+register holds a weight word and the write pointer is at that entry. A word
+that is not pushed (it falls through to the lookup, or arrives with the FIFO
+full) leaves the pointer in place, so the next word writes the same entry
+again. At the full rate each entry is therefore clocked once in eleven cycles
+and holds its word without a feedback multiplexer. The holding registers of
+the drain are clocked only by the copy, once per layer.
+
+The idle gate of the S1 to S4 registers is enabled when a valid vector is in
+S0 to S3 and the pipeline advances, so an idle or frozen tile stops the clock
+of its datapath from S1 to S4. The per-stage valid and last flags are not
+gated. No codebook, FIFO entry or holding register flop has a reset.
+
+From the first clock edge of a reset on, every enable is low, because the
+port register's valid flag, the stage flags and the last flags reset to 0, so
+a reset writes no entry, codebook word or holding register after that edge.
+Their contents after a reset are unknown. The FIFO resets empty and the drain
+with no row pending, so neither is read before it is written. With
+``scan_en`` asserted every gate passes the clock, so the chains shift through
+all gated flops. In ``test_mode`` with ``scan_en`` low the gates follow their
+functional enables during capture.
 
 9. Resets
 =========

@@ -7,6 +7,7 @@ module tile_drain
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               copy,
   input  logic [ROWS-1:0][RES_BITS-1:0]      acc,
   input  logic                               res_credit,
@@ -15,6 +16,7 @@ module tile_drain
   output logic [RES_BITS-1:0]                res_data
 );
 
+  logic                            hold_clk;
   logic [ROWS-1:0][RES_BITS-1:0]   hold;
   logic [ROWS-1:0]                 pending;
   logic [ROWS-1:0]                 next_row;
@@ -24,10 +26,17 @@ module tile_drain
   logic                            send;
 
   // ---------------------------------------------------------------- holding registers
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      hold <= acc;
-    end
+  // The holding registers take a copy once per layer, so their clock is gated
+  // on the copy.
+  whitby_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= acc;
   end
 
   // ---------------------------------------------------------------- row order

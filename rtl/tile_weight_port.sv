@@ -7,6 +7,7 @@ module tile_weight_port
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  wgt_valid,
   input  logic                  wgt_kind,
   input  logic [WGT_BITS-1:0]   wgt_data,
@@ -78,7 +79,7 @@ module tile_weight_port
   // The FIFO has one spare entry beyond WGT_DEPTH, so the entry under the
   // write pointer is always free and is written with every weight word in the
   // port register. Only the pointers see the pop, which keeps the late
-  // act_in_valid off the wide entry enables.
+  // act_in_valid off the entries' clock gates.
   assign entry_load = port_weight;
 
   // ---------------------------------------------------------------- FIFO pointers
@@ -104,12 +105,27 @@ module tile_weight_port
   end
 
   // ---------------------------------------------------------------- FIFO entries
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FIFO_ENTRIES; i++) begin
-      if (entry_load && write_ptr[i]) begin
-        entry[i] <= port_data;
-      end
+  // Each entry has its own clock gate, open only in the cycle that writes it,
+  // so an entry is clocked once per word it holds and carries no hold mux.
+  for (genvar i = 0; i < FIFO_ENTRIES; i++) begin : g_entry
+    logic                write;
+    logic                entry_clk;
+    logic [WGT_BITS-1:0] word;
+
+    assign write = entry_load && write_ptr[i];
+
+    whitby_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= port_data;
     end
+
+    assign entry[i] = word;
   end
 
   always_comb begin

@@ -94,6 +94,7 @@ module whitby_tile
   tile_weight_port u_weight_port (
     .clk           (clk),
     .rst_n         (tile_rst_n),
+    .scan_en       (scan_en),
     .wgt_valid     (wgt_valid),
     .wgt_kind      (wgt_kind),
     .wgt_data      (wgt_data),
@@ -150,6 +151,7 @@ module whitby_tile
   tile_drain u_drain (
     .clk        (clk),
     .rst_n      (tile_rst_n),
+    .scan_en    (scan_en),
     .copy       (copy),
     .acc        (acc),
     .res_credit (res_credit),
