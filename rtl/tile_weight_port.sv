@@ -64,7 +64,11 @@ module tile_weight_port
 
   assign port_weight = port_valid && !port_kind;
   assign load_valid  = port_valid && port_kind;
-  assign load_word   = port_data;
+
+  // The port data changes in every cycle, words or not, and reaches the data
+  // pins of all 1,280 codebook flops. Forcing it to zero outside codebook
+  // words keeps that branch still in all other cycles.
+  assign load_word = port_data & {WGT_BITS{load_valid}};
 
   // ---------------------------------------------------------------- pop and push
   // A word that arrives with the FIFO full and no pop is dropped: the weight
@@ -78,9 +82,9 @@ module tile_weight_port
 
   // The FIFO has one spare entry beyond WGT_DEPTH, so the entry under the
   // write pointer is always free and is written with every weight word in the
-  // port register. Only the pointers see the pop, which keeps the late
-  // act_in_valid off the entries' clock gates.
-  assign entry_load = port_weight;
+  // port register that does not fall through. A word that arrives with the
+  // FIFO full breaks the credit rule, and its entry is the spare.
+  assign entry_load = port_weight && !(pop && empty);
 
   // ---------------------------------------------------------------- FIFO pointers
   // Both pointers are one-hot, and fill is a thermometer of the entries in use.
@@ -135,8 +139,10 @@ module tile_weight_port
     end
   end
 
-  // fall-through when the FIFO is empty
-  assign pop_word = empty ? port_data : head;
+  // Fall-through takes only a weight word. An empty FIFO with no weight word
+  // in the port gives the last head, so that bubbles leave the index register
+  // still.
+  assign pop_word = (empty && port_weight) ? port_data : head;
 
   // ---------------------------------------------------------------- words held
   assign held_at_least[0] = fill[0] || port_weight;
