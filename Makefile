@@ -6,6 +6,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := tile-place
 
+# Each sign-off run empties its own folder, so every one has an --out of
+# its own. The tallies read the power tables there.
+SIGNOFF_OUT := build/signoff
+
 include flow/common/common.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
@@ -19,8 +23,6 @@ include checks/model.mk
 views: tile-abstract top-abstract
 
 # ---------------------------------------------------------------- sign-off runs
-# Each run empties its own folder, so every one has an --out of its own.
-SIGNOFF_OUT := build/signoff
 # make signoff SIGNOFF_FLAGS=--release applies the release bars at both levels
 SIGNOFF_FLAGS ?=
 

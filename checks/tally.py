@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tally.py : timing, clock, Vt and leakage tally of one level
+# tally.py : timing, clock, Vt, leakage and power tally of one level
 # ============================================================================
 
 import argparse
@@ -42,6 +42,7 @@ def parse_arguments():
     parser.add_argument("--after", help="database after Vt recovery")
     parser.add_argument("--tile-views", help="top: prefix of the tile's PREFIX.lef and PREFIX_CORNER.lib")
     parser.add_argument("--tile-tally", help="top: the tile's tally folder, for its leakage")
+    parser.add_argument("--power", help="the level's power breakdown, from checks/power_breakdown.py")
     parser.add_argument("--package", default="rtl/whitby_pkg.sv")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--vts", default="R L SL")
@@ -342,6 +343,13 @@ def leakage_lines(level, leakage, tile_leakage, tiles):
     return lines
 
 
+def power_lines(path, design):
+    lines = Path(path).read_text().rstrip("\n").split("\n")
+    if not lines[0].startswith(f"Power of {design} "):
+        raise TallyError(f"{path} is not the power breakdown of {design}")
+    return ["6. Power by Kind and Unit", ""] + lines
+
+
 # ---------------------------------------------------------------- main
 def main():
     arguments = parse_arguments()
@@ -370,6 +378,8 @@ def main():
             inputs[f"tile Liberty {corner}"] = f"{arguments.tile_views}_{corner}.lib"
         for name in ("before", "after", "final"):
             inputs[f"tile leakage {name}"] = f"{arguments.tile_tally}/leakage_{name}.txt"
+    if arguments.power:
+        inputs["power breakdown"] = arguments.power
     missing = [(name, path) for name, path in inputs.items() if not Path(path).is_file()]
     for name, path in missing:
         print(f"TALLY FAIL: {name} {path} is missing")
@@ -435,6 +445,8 @@ def main():
             lines += clock_lines(sessions, arguments.level) + [""]
             lines += cell_lines(sessions, arguments.level, tiles) + [""]
             lines += leakage_lines(arguments.level, leakage, tile_leakage, tiles)
+            if arguments.power:
+                lines += [""] + power_lines(arguments.power, design)
         except TallyError as error:
             problems.append(str(error))
 

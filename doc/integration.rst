@@ -28,7 +28,8 @@ stage by stage; release-1 gave each of them again.
 
 ``make views`` builds the views of both levels into ``build/whitby_tile/``
 and ``build/whitby_top/``, and ``make tally`` writes the timing, clock, Vt
-and leakage tally of each level into ``build/tally/``. The chip needs the
+and leakage tally of each level into ``build/tally/``, with sign-off's power
+of the level by kind and unit. The chip needs the
 top's views. The tile's views serve flat timing, LVS and netlist simulation
 of the slice, because the top's netlist, SPEF and timing model treat the 16
 tiles as instances of ``whitby_tile``. The views of each level are listed
