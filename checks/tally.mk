@@ -16,7 +16,7 @@ TALLY_TILE_VIEWS  ?= $(TILE_BUILD)/$(TILE)
 TALLY_TOP_DB      ?= $(TOP_FINAL)
 TALLY_TOP_VIEWS   ?= $(TOP_BUILD)/$(TOP)
 
-tally_timing_views = $(foreach corner,SS FF,$(1)_$(corner).spef) $(foreach mode,func shift,$(1)_$(mode).sdc)
+tally_timing_views = $(foreach corner,SS FF,$(1)_$(corner).spef $(foreach mode,func shift,$(1)_$(mode)_$(corner).sdc))
 TALLY_SCRIPTS := checks/tally.py checks/tally.tcl checks/leakage.tcl
 TALLY_TILE_INPUTS := $(TALLY_TILE_DB) $(TALLY_TILE_BEFORE) $(TALLY_TILE_AFTER) $(call tally_timing_views,$(TALLY_TILE_VIEWS))
 
@@ -38,13 +38,14 @@ $(TALLY)/whitby_top.txt: $(TALLY_SCRIPTS) $(TALLY)/whitby_tile.txt $(TALLY_TOP_D
 .PHONY: tally check-tally-negative
 tally: $(TALLY)/whitby_tile.txt $(TALLY)/whitby_top.txt
 
-# The bare SDC is the tile's func view without its port delays.
+# The bare SDC views are the tile's func views without their port delays.
 TALLY_NEGATIVE := $(TALLY)/negative
 
 check-tally-negative: $(TALLY_SCRIPTS) $(TALLY_TILE_INPUTS)
 	@mkdir -p $(TALLY_NEGATIVE)
-	grep -v '^set_\(input\|output\)_delay' $(TALLY_TILE_VIEWS)_func.sdc > $(TALLY_NEGATIVE)/bare_func.sdc
-	ln -sf $(abspath $(TALLY_TILE_VIEWS)_shift.sdc) $(TALLY_NEGATIVE)/bare_shift.sdc
+	$(foreach corner,SS FF,grep -v '^set_\(input\|output\)_delay' $(TALLY_TILE_VIEWS)_func_$(corner).sdc \
+	  > $(TALLY_NEGATIVE)/bare_func_$(corner).sdc &&) true
+	$(foreach corner,SS FF,ln -sf $(abspath $(TALLY_TILE_VIEWS)_shift_$(corner).sdc) $(TALLY_NEGATIVE)/bare_shift_$(corner).sdc &&) true
 	$(foreach corner,SS FF,ln -sf $(abspath $(TALLY_TILE_VIEWS)_$(corner).spef) $(TALLY_NEGATIVE)/bare_$(corner).spef &&) true
 	$(EXPECT_FAIL) tests/cases/tally_faults.txt $(TALLY_TILE_RUN) --out $(TALLY_NEGATIVE)
 

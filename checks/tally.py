@@ -37,7 +37,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=("tile", "top"))
     parser.add_argument("--db", required=True, help="the level's final database")
-    parser.add_argument("--views", required=True, help="prefix of PREFIX_CORNER.spef and PREFIX_MODE.sdc")
+    parser.add_argument("--views", required=True, help="prefix of PREFIX_CORNER.spef and PREFIX_MODE_CORNER.sdc")
     parser.add_argument("--before", help="database before Vt recovery")
     parser.add_argument("--after", help="database after Vt recovery")
     parser.add_argument("--tile-views", help="top: prefix of the tile's PREFIX.lef and PREFIX_CORNER.lib")
@@ -77,8 +77,9 @@ def timing_session(arguments, inputs, folder, mode, corner, threads):
     results = folder / f"{mode}_{corner}.txt"
     results.unlink(missing_ok=True)
     environment = {"LEVEL": arguments.level, "MODE": mode, "CORNER": corner, "DB": inputs["database"],
-                   "SPEF": inputs[f"SPEF {corner}"], "SDC": inputs[f"SDC {mode}"], "FLOW_DIR": arguments.flow_dir,
-                   "VTS": arguments.vts, "THREADS": str(threads), "RESULTS": str(results),
+                   "SPEF": inputs[f"SPEF {corner}"], "SDC": inputs[f"SDC {mode} {corner}"],
+                   "FLOW_DIR": arguments.flow_dir, "VTS": arguments.vts, "THREADS": str(threads),
+                   "RESULTS": str(results),
                    "CELLS": "1" if (mode, corner) == ("func", "SS") else "0",
                    "TILE_LEF": inputs.get("tile LEF", ""), "TILE_LIB": inputs.get(f"tile Liberty {corner}", "")}
     command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", "checks/tally.tcl"]
@@ -170,7 +171,7 @@ def origin(pattern):
 
 def timing_lines(sessions):
     lines = ["1. Timing", "", "Slack in ps on the final database with the extracted SPEF and the SDC view of each",
-             "mode, one session per mode and corner.", ""]
+             "mode and corner, one session per mode and corner.", ""]
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -191,7 +192,7 @@ def timing_lines(sessions):
 def port_lines(sessions):
     lines = ["2. Port Groups", "",
              "Worst slack in ps of the paths from each group's inputs and to its outputs. The budget is",
-             "the SDC's -max port delay, counted from the clock arrival at the SDC's reference register,",
+             "the SDC's -max port delay, counted from the clock arrival at the view's reference register,",
              "so a positive slack is what the group keeps inside the block beyond it.", ""]
     rows = []
     order = [(values[0], values[1]) for values in sessions[("func", "SS")]["port"]]
@@ -357,8 +358,8 @@ def main():
     inputs = {"database": arguments.db, "database final": arguments.db}
     for corner in CORNERS:
         inputs[f"SPEF {corner}"] = f"{arguments.views}_{corner}.spef"
-    for mode in MODES:
-        inputs[f"SDC {mode}"] = f"{arguments.views}_{mode}.sdc"
+        for mode in MODES:
+            inputs[f"SDC {mode} {corner}"] = f"{arguments.views}_{mode}_{corner}.sdc"
     leakage_names = ["final"]
     if arguments.before:
         inputs["database before"] = arguments.before
@@ -424,7 +425,7 @@ def main():
         lines = [f"{design} tally", "=" * len(f"{design} tally"), "",
                  f"{'database':19} {arguments.db}",
                  f"{'parasitics':19} {arguments.views}_{{{','.join(CORNERS)}}}.spef",
-                 f"{'constraints':19} {arguments.views}_{{{','.join(MODES)}}}.sdc",
+                 f"{'constraints':19} {arguments.views}_{{{','.join(MODES)}}}_{{{','.join(CORNERS)}}}.sdc",
                  *([f"{'before Vt recovery':19} {arguments.before}", f"{'after Vt recovery':19} {arguments.after}"]
                    if arguments.before else []),
                  f"{'annotation':19} {annotation[0]} drivers without parasitics, {annotation[1]} in part, "

@@ -14,9 +14,11 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # ---------------------------------------------------------------- SDC
-# The constraints as read on the routed tile, with the port budgets fixed
-# to the register that lies nearest the mean clock arrival. The timing
-# models are measured from this file (flow/common/timing_model.tcl).
+# The constraints as read on the routed tile at this corner alone, with the
+# port budgets fixed to the register that lies nearest the mean clock
+# arrival at this corner. Sign-off picks that register again at every
+# corner, so each corner gets a view of its own. The corner's timing model
+# is measured from its func view (flow/common/timing_model.tcl).
 set ::clock_tree_built 1
 read_spef $::env(SPEF)
 read_sdc $::env(CHECK_SDC)

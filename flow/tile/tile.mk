@@ -240,16 +240,16 @@ $(TILE_BUILD)/$(TILE).gds: $(TILE_BUILD)/gds.stamp $(TILE_FINAL)
 # Each corner's timing model is measured in a session of its own, because
 # a session with several corners gives every model the slow clock-to-output.
 TILE_VIEWS := $(TILE_BUILD)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/$(TILE)_$(corner).lib \
-  $(TILE_BUILD)/$(TILE)_$(corner).spef) $(TILE_BUILD)/$(TILE).v $(TILE_BUILD)/$(TILE).gds \
-  $(TILE_BUILD)/$(TILE)_func.sdc $(TILE_BUILD)/$(TILE)_shift.sdc
+  $(TILE_BUILD)/$(TILE)_$(corner).spef $(foreach mode,func shift,$(TILE_BUILD)/$(TILE)_$(mode)_$(corner).sdc)) \
+  $(TILE_BUILD)/$(TILE).v $(TILE_BUILD)/$(TILE).gds
 
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL)
 	$(TILE_ENV) INPUT=$(TILE_FINAL) OUTPUT=$@ CORNER=SS VIEW=lef \
 	  $(OPENROAD) flow/tile/abstract.tcl > $(TILE_LOGS)/7_abstract_lef.log 2>&1
 
-$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL) $(TILE_BUILD)/$(TILE)_func.sdc
+$(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL) $(TILE_BUILD)/$(TILE)_func_%.sdc
 	$(TILE_ENV) CORNER=$* VTS="$(PLACE_VTS)" NETLISTS=$(TILE_BUILD)/6_final.v SPEF=$(TILE_BUILD)/6_final_$*.spef \
-	  TILE_SPEF= SDC=$(TILE_BUILD)/$(TILE)_func.sdc MEASURES=$(TILE_LOGS)/7_abstract_$*_measures.txt \
+	  TILE_SPEF= SDC=$(TILE_BUILD)/$(TILE)_func_$*.sdc MEASURES=$(TILE_LOGS)/7_abstract_$*_measures.txt \
 	  RAW=$(TILE_LOGS)/7_abstract_$*_raw.lib $(MODEL_SWEEPS) \
 	  sta -threads $(THREADS) -no_splash -exit flow/common/timing_model.tcl > $(TILE_LOGS)/7_abstract_$*.log 2>&1
 	$(MODEL_WRITE) --raw $(TILE_LOGS)/7_abstract_$*_raw.lib --measures $(TILE_LOGS)/7_abstract_$*_measures.txt \
@@ -262,9 +262,16 @@ $(TILE_BUILD)/$(TILE)_%.spef: $(TILE_FINAL)
 $(TILE_BUILD)/$(TILE).v: $(TILE_FINAL)
 	cp $(TILE_BUILD)/6_final.v $@
 
-$(TILE_BUILD)/$(TILE)_%.sdc: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL)
-	$(TILE_ENV) INPUT=$(TILE_FINAL) SPEF=$(TILE_BUILD)/6_final_SS.spef OUTPUT=$@ CORNER=SS VIEW=sdc \
-	  CHECK_SDC=constraints/$(TILE)_$*.sdc $(OPENROAD) flow/tile/abstract.tcl > $(TILE_LOGS)/7_abstract_$*_sdc.log 2>&1
+# One SDC view per mode and corner, each written in a session of that corner
+# alone, as sign-off reads the constraints, so that its port budgets count
+# from the register that sign-off picks at that corner.
+define tile_sdc_view
+$(TILE_BUILD)/$(TILE)_$(1)_$(2).sdc: $(TILE_BUILD)/abstract.stamp $(TILE_FINAL)
+	$(TILE_ENV) INPUT=$(TILE_FINAL) SPEF=$(TILE_BUILD)/6_final_$(2).spef OUTPUT=$$@ CORNER=$(2) VIEW=sdc \
+	  CHECK_SDC=constraints/$(TILE)_$(1).sdc $(OPENROAD) flow/tile/abstract.tcl \
+	  > $(TILE_LOGS)/7_abstract_$(1)_$(2)_sdc.log 2>&1
+endef
+$(foreach mode,func shift,$(foreach corner,$(TILE_CORNERS),$(eval $(call tile_sdc_view,$(mode),$(corner)))))
 
 # ---------------------------------------------------------------- picture
 $(TILE_BUILD)/$(TILE)_placed.png: $(TILE_BUILD)/picture.stamp $(TILE_BUILD)/3_3_place.odb

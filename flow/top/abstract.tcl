@@ -17,10 +17,12 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # ---------------------------------------------------------------- SDC
-# The constraints as read on the routed top, with the port budgets fixed
-# to the register that lies nearest the mean clock arrival. The timing
-# models are measured from this file on the flat slice
-# (flow/common/timing_model.tcl).
+# The constraints as read on the routed top at this corner alone, with the
+# tiles by their model of this corner and the port budgets fixed to the
+# registers that lie nearest the mean clock arrival at this corner. Sign-off
+# picks those registers again at every corner, so each corner gets a view of
+# its own. The corner's timing model is measured from its func view on the
+# flat slice (flow/common/timing_model.tcl).
 set ::clock_tree_built 1
 read_spef $::env(SPEF)
 read_sdc $::env(CHECK_SDC)

@@ -295,18 +295,18 @@ $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/gds.stamp $(TOP_FINAL)
 # It is measured on the flat slice, the top's netlist with the tile's and
 # each copy's SPEF, so that it carries no error of the tile's model.
 TOP_VIEWS := $(TOP_BUILD)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP)_$(corner).lib \
-  $(TOP_BUILD)/$(TOP)_$(corner).spef) $(TOP_BUILD)/$(TOP).v $(TOP_BUILD)/$(TOP).gds \
-  $(TOP_BUILD)/$(TOP)_func.sdc $(TOP_BUILD)/$(TOP)_shift.sdc
+  $(TOP_BUILD)/$(TOP)_$(corner).spef $(foreach mode,func shift,$(TOP_BUILD)/$(TOP)_$(mode)_$(corner).sdc)) \
+  $(TOP_BUILD)/$(TOP).v $(TOP_BUILD)/$(TOP).gds
 
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/abstract.stamp $(TOP_FINAL)
 	$(TOP_ENV) INPUT=$(TOP_FINAL) OUTPUT=$@ CORNER=SS TILE_LIB=$(TOP_TILE_LIB_SS) VIEW=lef \
 	  $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/7_abstract_lef.log 2>&1
 
-$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/abstract.stamp $(TOP_FINAL) $(TOP_BUILD)/$(TOP)_func.sdc \
+$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/abstract.stamp $(TOP_FINAL) $(TOP_BUILD)/$(TOP)_func_%.sdc \
   $(TILE_BUILD)/$(TILE).v $(TILE_BUILD)/$(TILE)_%.spef
 	$(TOP_ENV) CORNER=$* VTS="$(sort $(PLACE_VTS) $(TOP_PLACE_VTS))" \
 	  NETLISTS="$(TOP_BUILD)/6_final.v $(TILE_BUILD)/$(TILE).v" SPEF=$(TOP_BUILD)/6_final_$*.spef \
-	  TILE_SPEF=$(TILE_BUILD)/$(TILE)_$*.spef SDC=$(TOP_BUILD)/$(TOP)_func.sdc \
+	  TILE_SPEF=$(TILE_BUILD)/$(TILE)_$*.spef SDC=$(TOP_BUILD)/$(TOP)_func_$*.sdc \
 	  MEASURES=$(TOP_LOGS)/7_abstract_$*_measures.txt RAW=$(TOP_LOGS)/7_abstract_$*_raw.lib $(MODEL_SWEEPS) \
 	  sta -threads $(TOP_THREADS) -no_splash -exit flow/common/timing_model.tcl > $(TOP_LOGS)/7_abstract_$*.log 2>&1
 	$(MODEL_WRITE) --raw $(TOP_LOGS)/7_abstract_$*_raw.lib --measures $(TOP_LOGS)/7_abstract_$*_measures.txt \
@@ -319,9 +319,17 @@ $(TOP_BUILD)/$(TOP)_%.spef: $(TOP_FINAL)
 $(TOP_BUILD)/$(TOP).v: $(TOP_FINAL)
 	cp $(TOP_BUILD)/6_final.v $@
 
-$(TOP_BUILD)/$(TOP)_%.sdc: $(TOP_BUILD)/abstract.stamp $(TOP_FINAL)
-	$(TOP_ENV) INPUT=$(TOP_FINAL) SPEF=$(TOP_BUILD)/6_final_SS.spef OUTPUT=$@ CORNER=SS TILE_LIB=$(TOP_TILE_LIB_SS) \
-	  VIEW=sdc CHECK_SDC=constraints/$(TOP)_$*.sdc $(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_LOGS)/7_abstract_$*_sdc.log 2>&1
+# One SDC view per mode and corner, each written in a session of that corner
+# alone with the tile's model of that corner, as sign-off reads the
+# constraints, so that its port budgets count from the registers that
+# sign-off picks at that corner.
+define top_sdc_view
+$(TOP_BUILD)/$(TOP)_$(1)_$(2).sdc: $(TOP_BUILD)/abstract.stamp $(TOP_FINAL) $(TOP_TILE_LIB_$(2))
+	$(TOP_ENV) INPUT=$(TOP_FINAL) SPEF=$(TOP_BUILD)/6_final_$(2).spef OUTPUT=$$@ CORNER=$(2) TILE_LIB=$(TOP_TILE_LIB_$(2)) \
+	  VIEW=sdc CHECK_SDC=constraints/$(TOP)_$(1).sdc $(TOP_OPENROAD) flow/top/abstract.tcl \
+	  > $(TOP_LOGS)/7_abstract_$(1)_$(2)_sdc.log 2>&1
+endef
+$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_sdc_view,$(mode),$(corner)))))
 
 # ---------------------------------------------------------------- picture
 $(TOP_BUILD)/$(TOP)_placed.png: flow/top/picture.py $(TOP_BUILD)/3_2_place.odb
