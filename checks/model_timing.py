@@ -5,10 +5,13 @@
 
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 LEVELS = {"tile": "whitby_tile", "top": "whitby_top"}
@@ -17,6 +20,7 @@ COLUMNS = ("slack_max_rise", "slack_max_fall", "slack_min_rise", "slack_min_fall
 KINDS = {("input", "max"): "setup", ("input", "min"): "hold",
          ("output", "max"): "clock-to-output late", ("output", "min"): "clock-to-output early"}
 KIND_ORDER = ("setup", "hold", "clock-to-output late", "clock-to-output early")
+CHECKS = (("max", "setup"), ("min", "hold"))
 
 
 def parse_arguments():
@@ -27,8 +31,15 @@ def parse_arguments():
     parser.add_argument("--tile-liberty", help="prefix of PREFIX_CORNER.lib in place of the tile's own model")
     parser.add_argument("--top-liberty", help="prefix of PREFIX_CORNER.lib in place of the top's own model")
     parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=sorted(LEVELS))
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--parts", nargs="+", default=["model", "views"], choices=["model", "views"],
+                        help="models against flat timing, SDC views against sign-off")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], help="corners of the models")
     parser.add_argument("--limit", type=float, default=2.0, help="ps by which a model may read better than flat")
+    parser.add_argument("--signoff-dir", default="build/signoff", help="holds NAME/report.json of each level")
+    parser.add_argument("--view-corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes of the SDC views")
+    parser.add_argument("--tolerance", type=float, default=0.05,
+                        help="ps by which a view's worst slack may read better than sign-off's")
     parser.add_argument("--environment", action="append", default=[], metavar="LEVEL:CORNER=CLOCK/INPUT/LOAD",
                         help="also time LEVEL at CORNER with these port slews (ps) and output load (fF) in place "
                              "of the SDC's drivers and loads")
@@ -123,8 +134,10 @@ def harness(liberty, level, target):
 
 
 # ---------------------------------------------------------------- sessions
-# A session is one level, corner, environment and view: "sdc" is the
-# hand-off SDC's own drivers and loads, the others set port slews and loads.
+# A session is one level, corner, environment and view. For a model or
+# flat session the environment "sdc" is the hand-off SDC's own drivers and
+# loads, and the others set port slews and loads. For a view session it is
+# the mode of the SDC view.
 def run_session(arguments, session, files, threads, tiles):
     level, corner, environment_name, view = session
     folder = Path(arguments.out) / "_".join(session).replace("/", "-")
@@ -133,31 +146,38 @@ def run_session(arguments, session, files, threads, tiles):
     if results.exists():
         results.unlink()
     environment = dict(os.environ, FLOW_DIR=arguments.flow_dir, VIEW=view, LEVEL=LEVELS[level], CORNER=corner,
-                       REPORTS=str(folder), VTS=arguments.vts, TILES=str(tiles),
-                       SDC=files[f"constraints {corner} {environment_name}"])
+                       REPORTS=str(folder), VTS=arguments.vts, TILES=str(tiles), TILE_LIBERTY="")
     if view == "model":
-        environment.update(LIBERTY=files[f"Liberty {corner}"], HARNESS=files[f"harness {corner}"])
+        environment.update(SDC=files[f"constraints {corner} {environment_name}"],
+                           LIBERTY=files[f"Liberty {corner}"], HARNESS=files[f"harness {corner}"])
+    elif view == "flat":
+        environment.update(SDC=files[f"constraints {corner} {environment_name}"], SPEF=files[f"SPEF {corner}"],
+                           NETLISTS=" ".join(files["netlists"]), TILE_SPEF=files.get(f"tile SPEF {corner}", ""))
     else:
-        environment.update(SPEF=files[f"SPEF {corner}"], NETLISTS=" ".join(files["netlists"]),
-                           TILE_SPEF=files.get(f"tile SPEF {corner}", ""))
+        environment.update(SDC=files[f"view {environment_name} {corner}"], SPEF=files[f"SPEF {corner}"],
+                           NETLISTS=" ".join(files["view netlists"]), TILE_SPEF="",
+                           TILE_LIBERTY=files.get(f"tile Liberty {corner}", ""))
     command = ["sta", "-threads", str(threads), "-no_splash", "-exit", "checks/model_timing.tcl"]
+    start = time.monotonic()
     with open(folder / "log.txt", "w") as log:
         try:
             status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=arguments.timeout).returncode
         except subprocess.TimeoutExpired:
-            return session, f"timed out after {arguments.timeout} s"
+            return session, f"timed out after {arguments.timeout} s", arguments.timeout
+    seconds = time.monotonic() - start
     if status:
-        return session, f"sta exited with {status} (see {folder}/log.txt)"
-    return session, None
+        return session, f"sta exited with {status} (see {folder}/log.txt)", seconds
+    return session, None, seconds
 
 
 def read_session(arguments, session):
-    """Returns {port: (direction, slacks)} and the problems of one session."""
+    """Returns {port: (direction, slacks)}, {check: (slack, start, end)} and the problems of one session."""
     folder = Path(arguments.out) / "_".join(session).replace("/", "-")
     results = folder / "results.txt"
     problems = []
     ports = {}
+    worst = {}
     done = False
     lines = results.read_text().splitlines() if results.exists() else []
     for line in lines:
@@ -177,11 +197,16 @@ def read_session(arguments, session):
                 problems.append(f"unparsed line in {results}: {line}")
                 continue
             ports[words[1]] = (words[2], slacks)
+        elif words[0] == "worst" and len(words) == 5 and words[1] in ("max", "min"):
+            try:
+                worst[words[1]] = (float(words[2]), words[3], words[4])
+            except ValueError:
+                problems.append(f"unparsed line in {results}: {line}")
         else:
             problems.append(f"unparsed line in {results}: {line}")
     if not done:
         problems.append(f"session did not finish (see {folder}/log.txt)")
-    return ports, problems
+    return ports, worst, problems
 
 
 def compare(model, flat, limit):
@@ -221,6 +246,74 @@ def compare(model, flat, limit):
     return rows, problems
 
 
+# ---------------------------------------------------------------- sign-off figures
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def signed_input(inputs, name, level_dir=None):
+    """The hash that sign-off recorded for an input of this file name, or None."""
+    for key, value in inputs.items():
+        path = Path(key)
+        if path.name == name and (level_dir is None or path.parent.name == level_dir):
+            return value
+    return None
+
+
+def signoff_figures(report_path, name, files, arguments):
+    """Returns {(mode, corner, check): slack in ps} from sign-off's report, and the problems."""
+    problems = []
+    try:
+        report = json.loads(Path(report_path).read_text())
+        figures, inputs = report["figures"], report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return {}, [f"{report_path} does not read as a sign-off report: {error}"]
+    if report.get("name") != name:
+        problems.append(f"{report_path} is sign-off's report of {report.get('name')}, not {name}")
+
+    # The report must be of the layout whose views are timed, and at the top
+    # of the tile models that the views are timed with.
+    signed = signed_input(inputs, "6_final.odb", name)
+    if signed is None:
+        problems.append(f"{report_path} names no final database of {name}")
+    elif signed != digest(files["layout"]):
+        problems.append(f"{report_path} judged another layout than {files['layout']}")
+    for corner in arguments.view_corners:
+        key = f"tile Liberty {corner}"
+        if key in files:
+            signed = signed_input(inputs, Path(files[key]).name)
+            if signed is None:
+                problems.append(f"{report_path} names no tile model {Path(files[key]).name}")
+            elif signed != digest(files[key]):
+                problems.append(f"{report_path} timed the top with another tile model than {files[key]}")
+
+    found = {}
+    for mode in arguments.modes:
+        for corner in arguments.view_corners:
+            for check, word in CHECKS:
+                figure = f"{word}_slack_{mode}_{corner}_ns"
+                try:
+                    found[(mode, corner, check)] = float(figures[figure]) * 1000.0
+                except (KeyError, TypeError, ValueError):
+                    problems.append(f"{report_path} has no figure {figure}")
+    return found, problems
+
+
+def reference_registers(path):
+    """{clock: [register pins]} that the view's port delays count from."""
+    found = {}
+    pattern = re.compile(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.search(line)
+        if match and match.group(2) not in found.setdefault(match.group(1), []):
+            found[match.group(1)].append(match.group(2))
+    return found
+
+
 def main():
     arguments = parse_arguments()
     out = Path(arguments.out)
@@ -231,18 +324,33 @@ def main():
     folders = {"tile": Path(arguments.tile_dir), "top": Path(arguments.top_dir)}
     liberty = {"tile": arguments.tile_liberty, "top": arguments.top_liberty}
     files = {}
+    model = "model" in arguments.parts
+    views = "views" in arguments.parts
     for level in arguments.levels:
         name = LEVELS[level]
         folder = folders[level]
         prefix = liberty[level] or str(folder / name)
-        entry = {"SDC": str(folder / f"{name}_func.sdc"), "netlists": [str(folder / f"{name}.v")]}
-        for corner in arguments.corners:
-            entry[f"Liberty {corner}"] = f"{prefix}_{corner}.lib"
-            entry[f"SPEF {corner}"] = str(folder / f"{name}_{corner}.spef")
-        if level == "top":
-            entry["netlists"].append(str(folders["tile"] / "whitby_tile.v"))
+        entry = {}
+        if model:
+            entry["netlists"] = [str(folder / f"{name}.v")]
             for corner in arguments.corners:
-                entry[f"tile SPEF {corner}"] = str(folders["tile"] / f"whitby_tile_{corner}.spef")
+                entry[f"SDC func {corner}"] = str(folder / f"{name}_func_{corner}.sdc")
+                entry[f"Liberty {corner}"] = f"{prefix}_{corner}.lib"
+                entry[f"SPEF {corner}"] = str(folder / f"{name}_{corner}.spef")
+            if level == "top":
+                entry["netlists"].append(str(folders["tile"] / "whitby_tile.v"))
+                for corner in arguments.corners:
+                    entry[f"tile SPEF {corner}"] = str(folders["tile"] / f"whitby_tile_{corner}.spef")
+        if views:
+            entry["view netlists"] = [str(folder / f"{name}.v")]
+            entry["layout"] = str(folder / "6_final.odb")
+            entry["sign-off report"] = str(Path(arguments.signoff_dir) / name / "report.json")
+            for corner in arguments.view_corners:
+                entry[f"SPEF {corner}"] = str(folder / f"{name}_{corner}.spef")
+                for mode in arguments.modes:
+                    entry[f"view {mode} {corner}"] = str(folder / f"{name}_{mode}_{corner}.sdc")
+                if level == "top":
+                    entry[f"tile Liberty {corner}"] = str(folders["tile"] / f"whitby_tile_{corner}.lib")
         files[level] = entry
     missing = []
     for level, entry in files.items():
@@ -270,17 +378,23 @@ def main():
 
     for level, entry in files.items():
         name = LEVELS[level]
-        for corner in arguments.corners:
+        for corner in arguments.corners if model else []:
             for environment_name, values in environments[(level, corner)].items():
                 target = out / f"{name}_{corner}_{environment_name.replace('/', '-')}.sdc"
                 entry[f"constraints {corner} {environment_name}"] = str(target)
-                problem = port_constraints(entry["SDC"], target, values)
+                problem = port_constraints(entry[f"SDC func {corner}"], target, values)
                 if problem:
                     problems.append(problem)
             entry[f"harness {corner}"] = str(out / f"{name}_{corner}_harness.v")
             problem = harness(entry[f"Liberty {corner}"], name, entry[f"harness {corner}"])
             if problem:
                 problems.append(problem)
+
+    # Sign-off's figures of each level
+    signoff = {}
+    for level, entry in files.items() if views else []:
+        signoff[level], found = signoff_figures(entry["sign-off report"], LEVELS[level], entry, arguments)
+        problems += found
     for text in problems:
         print(f"MODEL FAIL: {text}")
     if problems:
@@ -288,9 +402,14 @@ def main():
 
     # ---------------------------------------------------------------- sessions
     # The flat top sessions are the long ones, so they start first.
-    sessions = [(level, corner, environment_name, view) for level in reversed(arguments.levels)
-                for corner in arguments.corners for environment_name in environments[(level, corner)]
-                for view in ("flat", "model")]
+    sessions = []
+    if model:
+        sessions += [(level, corner, environment_name, view) for level in reversed(arguments.levels)
+                     for corner in arguments.corners for environment_name in environments[(level, corner)]
+                     for view in ("flat", "model")]
+    if views:
+        sessions += [(level, corner, mode, "view") for level in reversed(arguments.levels)
+                     for corner in arguments.view_corners for mode in arguments.modes]
     parallel = max(1, min(arguments.sessions, len(sessions), arguments.threads))
     threads = max(1, arguments.threads // parallel)
     print(f"model timing: {len(sessions)} sessions, {parallel} at a time with {threads} threads each")
@@ -299,15 +418,16 @@ def main():
         futures = [pool.submit(run_session, arguments, session, files[session[0]], threads, tiles)
                    for session in sessions]
         for future in concurrent.futures.as_completed(futures):
-            session, problem = future.result()
+            session, problem, seconds = future.result()
             outcomes[session] = problem
             level, corner, environment_name, view = session
-            print(f"  {LEVELS[level]} {corner} {environment_name} {view}: {problem or 'done'}")
+            print(f"  {LEVELS[level]} {corner} {environment_name} {view}: {problem or 'done'} ({seconds:.0f} s)",
+                  flush=True)
 
     # ---------------------------------------------------------------- judgement
     table = []
     details = []
-    for level in arguments.levels:
+    for level in arguments.levels if model else []:
         name = LEVELS[level]
         for corner in arguments.corners:
             for environment_name in environments[(level, corner)]:
@@ -319,7 +439,7 @@ def main():
                     if outcomes[session]:
                         problems.append(f"{label} {view}: {outcomes[session]}")
                         failed = True
-                    found[view], session_problems = read_session(arguments, session)
+                    found[view], _, session_problems = read_session(arguments, session)
                     problems += [f"{label} {view}: {text}" for text in session_problems]
                     failed = failed or bool(session_problems)
                 if failed:
@@ -339,22 +459,73 @@ def main():
                     details.append(f"{name:11} {corner:3} {environment_name:12} {kind:21} {port:24} {edge:4} "
                                    f"{model_slack:+10.2f} {flat_slack:+10.2f} {optimism:+8.2f}")
 
-    header = ["level", "corner", "ports", "arc", "arcs", "worst", "at", "least"]
-    widths = [max(len(str(row[i])) for row in [header] + table) for i in range(len(header))]
-    lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
-             for row in [header] + table]
-    lines.insert(1, "  ".join("-" * width for width in widths))
-    lines.append("")
-    lines.append("Each arc is a port's slack read through the model less the same slack read on the netlist")
-    lines.append("with its SPEF, in ps, both with the level's hand-off SDC and every port delay at 0 from the")
-    lines.append(f"ideal clock edge. worst is the most optimistic (limit +{arguments.limit:.1f}), least the most")
-    lines.append("pessimistic. setup and hold are read at the inputs, clock-to-output late and early at the")
-    lines.append("outputs. ports sdc keeps the SDC's drivers and loads; CLOCK/INPUT/LOAD sets the clock and")
-    lines.append("input slews in ps and the output load in fF instead.")
-    lines.append(f"Every arc: {out}/arcs.txt")
+    # SDC views against sign-off
+    view_table = []
+    registers = []
+    for level in arguments.levels if views else []:
+        name = LEVELS[level]
+        for mode in arguments.modes:
+            for corner in arguments.view_corners:
+                label = f"{name} {corner} {mode}"
+                session = (level, corner, mode, "view")
+                if outcomes[session]:
+                    problems.append(f"{label} view: {outcomes[session]}")
+                    continue
+                _, worst, session_problems = read_session(arguments, session)
+                problems += [f"{label} view: {text}" for text in session_problems]
+                if session_problems:
+                    continue
+                row = [name, mode, corner]
+                for check, word in CHECKS:
+                    if check not in worst:
+                        problems.append(f"{label} view: no worst {word} slack")
+                        row += ["-", "-", "-"]
+                        continue
+                    slack, start, end = worst[check]
+                    signed = signoff[level][(mode, corner, check)]
+                    better = slack - signed
+                    row += [f"{slack:+.3f}", f"{signed:+.3f}", f"{better:+.3f}"]
+                    if better > arguments.tolerance:
+                        problems.append(f"{label} {word}: the view reads {slack:+.2f} ps ({start} -> {end}), "
+                                        f"{better:.2f} ps better than sign-off's {signed:+.2f} ps "
+                                        f"(tolerance {arguments.tolerance:.2f} ps)")
+                view_table.append(row)
+                references = reference_registers(files[level][f"view {mode} {corner}"])
+                registers.append(f"  {label}: " + ("; ".join(f"{clock} {', '.join(pins)}" for clock, pins in
+                                                             sorted(references.items())) or "none"))
+
+    def layout(header, rows):
+        widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+        found = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip()
+                 for row in [header] + rows]
+        found.insert(1, "  ".join("-" * width for width in widths))
+        return found
+
+    lines = []
+    if model:
+        lines += layout(["level", "corner", "ports", "arc", "arcs", "worst", "at", "least"], table)
+        lines.append("")
+        lines.append("Each arc is a port's slack read through the model less the same slack read on the netlist")
+        lines.append("with its SPEF, in ps, both with the level's hand-off SDC and every port delay at 0 from the")
+        lines.append(f"ideal clock edge. worst is the most optimistic (limit +{arguments.limit:.1f}), least the most")
+        lines.append("pessimistic. setup and hold are read at the inputs, clock-to-output late and early at the")
+        lines.append("outputs. ports sdc keeps the SDC's drivers and loads; CLOCK/INPUT/LOAD sets the clock and")
+        lines.append("input slews in ps and the output load in fF instead.")
+        lines.append(f"Every arc: {out}/arcs.txt")
+        (out / "arcs.txt").write_text("\n".join(details) + "\n")
+    if views:
+        if lines:
+            lines.append("")
+        lines += layout(["level", "mode", "corner", "setup", "sign-off", "better", "hold", "sign-off", "better"],
+                        view_table)
+        lines.append("")
+        lines.append("Worst setup and hold slack in ps of each level's netlist with the SPEF and the SDC view of")
+        lines.append("each mode and corner, the top with the tiles by their models, against sign-off's figures")
+        lines.append(f"({arguments.signoff_dir}/NAME/report.json). better is the view less sign-off, and a view may")
+        lines.append(f"read at most {arguments.tolerance:.2f} ps better. The views count their port budgets from:")
+        lines += registers
     summary = "\n".join(lines)
     (out / "summary.txt").write_text(summary + "\n")
-    (out / "arcs.txt").write_text("\n".join(details) + "\n")
     print(summary)
 
     for text in problems:

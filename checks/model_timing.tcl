@@ -22,6 +22,8 @@ proc fail {reason} {
 }
 
 # ---------------------------------------------------------------- inputs
+# A flat session reads the tiles' netlist and SPEF. A view session reads
+# the tiles' models, as sign-off does.
 if {$view eq "model"} {
   set inputs [list Liberty $::env(LIBERTY) harness $::env(HARNESS) SDC $::env(SDC)]
 } else {
@@ -31,6 +33,9 @@ if {$view eq "model"} {
   }
   if {$::env(TILE_SPEF) ne ""} {
     lappend inputs "tile SPEF" $::env(TILE_SPEF)
+  }
+  if {$::env(TILE_LIBERTY) ne ""} {
+    lappend inputs "tile Liberty" $::env(TILE_LIBERTY)
   }
 }
 foreach {name path} $inputs {
@@ -51,8 +56,19 @@ foreach library $libraries {
 # The FF RVT SIMPLE library groups its XOR and half adder arcs unlike the
 # other corners, which OpenSTA reports cell by cell.
 suppress_msg 1111 1212
+
+# A view session reads the clock gates as the flow and sign-off do, so that
+# a gate whose test enable is held at 1 in shift passes its rising edge
+# (platform_read_gates). The other sessions time func alone.
+if {$view eq "view"} {
+  define_corners $corner
+}
 foreach library $libraries {
-  read_liberty $library
+  if {$view eq "view" && [string match *_SEQ_* [file tail $library]]} {
+    platform_read_gates $corner $library
+  } else {
+    read_liberty $library
+  }
 }
 
 if {$view eq "model"} {
@@ -64,6 +80,9 @@ if {$view eq "model"} {
     fail "the harness of $level does not link to the model"
   }
 } else {
+  if {$::env(TILE_LIBERTY) ne "" && [catch {read_liberty $::env(TILE_LIBERTY)} message]} {
+    fail "the tile's model $::env(TILE_LIBERTY) does not read: $message"
+  }
   foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
   }
@@ -86,7 +105,9 @@ if {$view eq "model"} {
   }
   result copies $copies
 
-  # A driver that joins no net (the trees' dummy loads) has nothing to annotate.
+  # A driver that joins no net (the trees' dummy loads) has nothing to
+  # annotate, nor has a tile model's output without a load (the last tile's
+  # activation outputs in a view session).
   report_parasitic_annotation -report_unannotated > $reports/annotation.txt
   set missing 0
   set section ""
@@ -104,8 +125,12 @@ if {$view eq "model"} {
         if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]]} {
           incr missing
         }
-      } elseif {[[get_pins $name] net] ne "NULL"} {
-        incr missing
+      } else {
+        set net [[get_pins $name] net]
+        if {$net ne "NULL"
+            && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+          incr missing
+        }
       }
     } elseif {![regexp {^  \S} $line]} {
       close $file
@@ -119,13 +144,49 @@ if {$view eq "model"} {
 }
 
 # ---------------------------------------------------------------- constraints
-# The level's own constraints with every port delay at 0 from the ideal
-# clock edge, so that each port's slack reads the model's arcs directly.
+# A view session reads the hand-off view as written. The others read the
+# level's constraints with every port delay at 0 from the ideal clock edge,
+# so that each port's slack reads the model's arcs directly.
 if {[catch {read_sdc $::env(SDC)} message]} {
   fail "the constraints $::env(SDC) do not apply: $message"
 }
 if {![llength [all_clocks]]} {
   fail "no clock in $::env(SDC)"
+}
+
+# ---------------------------------------------------------------- view slacks
+# The view is timed with sign-off's own settings, and the SPEF is read again
+# because the view's loads come after the first reading.
+if {$view eq "view"} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $::env(SPEF)
+
+  foreach check {max min} report {setup hold} {
+    set slack [sta::worst_slack -$check]
+    if {$slack eq "INF" || abs($slack) > 1e20} {
+      fail "no $report check in $::env(SDC)"
+    }
+    set worst ""
+    foreach end [find_timing_paths -path_delay $check] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    result worst $check [format %.3f $slack] [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]]
+    report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/$report.txt
+  }
+  result done
+  close $results
+  puts "MODEL SESSION DONE: $view $level $corner"
+  exit 0
 }
 
 # ---------------------------------------------------------------- port slacks
