@@ -21,7 +21,9 @@ belongs to release 1.0, built and signed off from a clean checkout in
 run release-1 (commit ``c7ad447``), and is read from its sign-off reports,
 its tallies, its project checks and its views. The same figures were first
 measured on the layout of run signoff-centre-2 (commit ``c4fed3d``), built
-stage by stage; release-1 gave each of them again.
+stage by stage; release-1 gave each of them again. The SDC views are
+written one per mode and corner, as run views-1 wrote them on the release
+layout. Release 1.0 itself handed over one SDC view per mode, read at SS.
 
 2. Views
 ========
@@ -52,7 +54,7 @@ below.
    * - Liberty
      - ``whitby_X_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``flow/common/timing_model.tcl`` measures the final netlist with the
-       SPEF of its own corner and the func SDC view, one corner per session,
+       SPEF and the func SDC view of its own corner, one corner per session,
        and ``flow/common/timing_model.py`` writes the model.
    * - netlist
      - ``whitby_X.v``
@@ -63,10 +65,12 @@ below.
      - ``flow/X/extract.tcl`` extracts the final database with the kit's
        rules. Each level's file holds its own nets only.
    * - SDC
-     - ``whitby_X_func.sdc``, ``_shift.sdc``
+     - ``whitby_X_func_C.sdc``, ``whitby_X_shift_C.sdc`` (C = SS, TT, FF)
      - ``flow/X/abstract.tcl`` reads the mode's constraints on the routed
-       database with the SS parasitics and writes them out with the port
-       budgets fixed to one reference register.
+       database with the parasitics of corner C, in a session of that corner
+       alone (at the top with the tile's model of that corner), and writes
+       them out with the port budgets fixed to the register that sign-off
+       picks at that corner. Each view holds for its own corner only.
 
 2.1 Trust
 ---------
@@ -110,20 +114,40 @@ gives setup +5.46 ps at SS in func and hold +5.82 ps at FF in both modes,
 both on paths inside the tiles, and +111.82 ps and +6.25 ps on the slice's
 ports.
 
-The SDC views count the port budgets from one register, the one nearest the
-mean clock arrival at the level's registers at SS. In func and in shift these
-are ``layer_table[125]$_SDFFE_PN0P_/CLK`` for ``clk`` and
-``cfg_address[3]$_SDFFE_PP1P_/CLK`` for ``ring_clk`` at the top, and
-``codebook[170]$_DFF_P_/CLK`` in the tile, the registers that sign-off picks
-at SS in both modes. Sign-off picks the register again for each corner, and
-at FF it counts from ``u_act_input.pin_data_q[45]$_DFF_P_/CLK`` and
-``u_ring_regs.dirty_q[4]$_SDFF_PN0_/CLK`` at the top and from
-``g_row[1].u_mac_row.g_slot[2].double_q[1]$_DFF_P_/CLK`` in the tile.
-With the views, the worst hold at FF reads +6.22 ps at the top and +4.55 ps
-in the tile, on the same paths where sign-off reads +5.61 ps and +5.78 ps.
-The shift view of the signoff-top-10 layout counted the top's budgets from
-another register than sign-off, which the flow no longer does (run record
-eco-shift-1).
+The port budgets count from the register nearest the mean clock arrival at
+the level's registers, which sign-off picks again at every corner. Each SDC
+view therefore counts from the register of its own corner, the same in func
+and in shift. The registers of the release layout are below (views-1).
+
+=========== ====== ======== ==========================================================
+Level       Corner Clock    Reference register
+=========== ====== ======== ==========================================================
+whitby_tile SS     clk      ``codebook[170]$_DFF_P_/CLK``
+whitby_tile TT     clk      ``g_row[1].u_mac_row.product_q[26]$_DFF_P_/CLK``
+whitby_tile FF     clk      ``g_row[1].u_mac_row.g_slot[2].double_q[1]$_DFF_P_/CLK``
+whitby_top  SS     clk      ``layer_table[125]$_SDFFE_PN0P_/CLK``
+whitby_top  SS     ring_clk ``cfg_address[3]$_SDFFE_PP1P_/CLK``
+whitby_top  TT     clk      ``u_act_input.pin_data_q[36]$_DFF_P_/CLK``
+whitby_top  TT     ring_clk ``u_ring_regs.dirty_q[0]$_SDFF_PN0_/CLK``
+whitby_top  FF     clk      ``u_act_input.pin_data_q[45]$_DFF_P_/CLK``
+whitby_top  FF     ring_clk ``u_ring_regs.dirty_q[4]$_SDFF_PN0_/CLK``
+=========== ====== ======== ==========================================================
+
+The model timing check times every view on its level's netlist with the
+SPEF of its corner, the top with the tiles by their models as at sign-off,
+and fails where the worst setup or hold slack reads more than 0.05 ps better
+than sign-off's figure for the same level, mode and corner. Each view of
+views-1 reads exactly sign-off's worst setup and hold slack, to the
+0.001 ps of its report, at SS, TT and FF in both modes.
+
+A view read at another corner counts from a register that sign-off does not
+pick there. Release 1.0 handed over its SS views for every corner. At FF
+they read hold at the top 0.61 ps better than sign-off (+6.22 ps against
++5.61 ps) and shift setup in the tile 2.21 ps better (1.74 ps at TT), while
+the tile's hold at FF read 1.22 ps worse (+4.55 ps against +5.78 ps). The
+timing models do not depend on the reference register, since their
+measurement sets every port delay to 0 from the ideal clock edge, so the
+three func views of a level give one model.
 
 Some figures rest on estimates. Leakage comes from the kit's TT
 Liberty without temperature or IR correction. The IR figures feed each bump
@@ -338,16 +362,16 @@ capture edge. Inputs are timed as driven by a BUFx4 and outputs with a 4 fF
 load. The minimum delay is 0 on every port, so data at an input may change
 no earlier than the mean clock arrival at the slice's registers. Any skew between a neighbour's registers and the slice's port
 registers is spent from these budgets. The budgets and the slack that the
-slice keeps inside beyond them (``make tally`` on the views, func, setup at
-SS and hold at FF) are below.
+slice keeps inside beyond them (``make tally`` on the views of each corner,
+func, setup at SS and hold at FF, run views-1) are below.
 
 ================ ============== ======= ======= ================= ==============
 Interface        Neighbour      Input   Output  Setup slack SS    Hold slack FF
 ================ ============== ======= ======= ================= ==============
-weight ports     weight buffer  350 ps  350 ps  +287.2, +414.3    +6.2, +64.5
-result drains    vector unit    400 ps  400 ps  +258.7, +331.0    +11.1, +62.1
-activation input gather stage   550 ps  500 ps  +111.8, +279.4    +19.3, +65.6
-register ring    ring nodes     2.5 ns  2.5 ns  +1840.8, +2288.6  +11.9, +57.6
+weight ports     weight buffer  350 ps  350 ps  +287.2, +414.3    +5.6, +65.1
+result drains    vector unit    400 ps  400 ps  +258.7, +331.0    +10.5, +62.7
+activation input gather stage   550 ps  500 ps  +111.8, +279.4    +18.7, +66.2
+register ring    ring nodes     2.5 ns  2.5 ns  +1840.8, +2288.6  +11.8, +57.6
 ================ ============== ======= ======= ================= ==============
 
 Each slack pair gives the inputs first. The weight and result ports lead
@@ -470,11 +494,13 @@ integration.
    * - The timing models are func only, and the top's Liberty views are
        about 15.6 MB each.
      - Shift is timed on the netlists and SPEF (section 2.1).
-   * - The SDC views fix the reference register that sign-off picks at SS,
-       and sign-off picks another at FF (section 2.1).
-     - Hold at FF read with the views differs from sign-off's by up to
-       1.2 ps. The tile's view reads less (+4.55 ps against +5.78 ps), and
-       the top's view 0.6 ps more (+6.22 ps against +5.61 ps).
+   * - Release 1.0 handed over one SDC view per mode, written at SS, for
+       every corner, and sign-off picks another reference register at TT
+       and FF (section 2.1).
+     - Read at FF, release 1.0's views give the top's hold 0.61 ps better
+       than sign-off and the tile's shift setup 2.21 ps better. The views
+       written per corner (views-1) read sign-off's figures, and each must
+       be used at its own corner only.
    * - With a new codebook for every slice the bench measures 800 vectors
        per 1,000 cycles against the port's limit of 842.
      - The sustained rate with changing codebooks is below one vector per

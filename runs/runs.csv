@@ -61,3 +61,5 @@ release-1,top,grt,97.3,0.0,9.2,0,,,c7ad447
 release-1,top,route,111.9,0.0,4.1,,0,,c7ad447
 release-1,top,signoff,111.8,0.0,5.6,0,0,1946.0,c7ad447
 record-tile-1,tile,signoff,5.5,0.0,5.8,0,0,4030.7,c7ad447
+views-1,tile,views,5.5,0.0,5.8,,,,ceb1b80
+views-1,top,views,111.8,0.0,5.6,,,,ceb1b80
