@@ -467,3 +467,75 @@ def trace_chains(flat, in_base="scan_in", out_base="scan_out", enable="scan_en")
     flops = {path for path, (master, _) in flat.cells.items() if FLOP.match(cell_kind(master))}
     return chains, sorted(flops - on_chain)
 
+
+
+# ---------------------------------------------------------------- simulation copy
+# Each cell becomes a wrapper around the kit's RVT model of the same
+# function, since the kit ships models for RVT only. Flop outputs get a
+# small delay in the wrapper: with zero-delay models, a flop behind a clock
+# gate sees its clock edge a delta later than its ungated neighbour and
+# would take the neighbour's new value.
+def reference(bit):
+    if bit[0] == "const":
+        return f"1'b{bit[1]}"
+    # an escaped name ends at the next space
+    name = bit[1] + (" " if bit[1].startswith("\\") else "")
+    return name if bit[0] == "net" else f"{name}[{bit[2]}]"
+
+
+def expression(bits):
+    if len(bits) == 1:
+        return reference(bits[0])
+    return "{" + ", ".join(reference(bit) for bit in bits) + "}"
+
+
+def write_simulation(modules, cell_pins, copy, wrappers, flop_delay_ns):
+    """Writes the netlist for Icarus to COPY and its cell wrappers to WRAPPERS."""
+    used = set()
+    with open(copy, "w") as file:
+        file.write("`timescale 1ns/1ps\n")
+        for module in modules.values():
+            file.write(f"module {module.name} ({', '.join(module.port_order)});\n")
+            for name, direction in module.directions.items():
+                width = f"[{module.ranges[name][0]}:{module.ranges[name][1]}] " if name in module.ranges else ""
+                file.write(f"  {direction} {width}{name};\n")
+            for name, (msb, lsb) in module.ranges.items():
+                if name not in module.directions:
+                    file.write(f"  wire [{msb}:{lsb}] {name};\n")
+            # Icarus binds a net that is first seen in an assign only if it is
+            # declared, so every scalar net is declared ahead of the assigns.
+            scalars = set()
+            for left, right in module.assigns:
+                scalars.update(bit[1] for bit in left + right if bit[0] == "net")
+            for inst in module.instances:
+                for bits in inst.connections.values():
+                    scalars.update(bit[1] for bit in bits or [] if bit[0] == "net")
+            for name in sorted(scalars - set(module.directions) - set(module.ranges)):
+                file.write(f"  wire {reference(('net', name))};\n")
+            for left, right in module.assigns:
+                file.write(f"  assign {expression(left)} = {expression(right)};\n")
+            for inst in module.instances:
+                if PHYSICAL.match(inst.master):
+                    continue
+                master = inst.master
+                if master not in modules:
+                    used.add(master)
+                    master = "sim_" + master
+                pins = ", ".join(f".{pin}({expression(bits) if bits else ''})" for pin, bits in inst.connections.items())
+                file.write(f"  {master} {inst.name} ({pins});\n")
+            file.write("endmodule\n")
+
+    with open(wrappers, "w") as file:
+        file.write("`timescale 1ns/1ps\n")
+        for master in sorted(used):
+            base = base_cell(master)
+            pins = cell_pins[base]
+            delayed = bool(FLOP.match(cell_kind(master)))
+            file.write(f"module sim_{master} ({', '.join(pins)});\n")
+            for pin, direction in pins.items():
+                file.write(f"  {direction} {pin};\n")
+                if delayed and direction == "output":
+                    file.write(f"  wire model_{pin};\n  assign #{flop_delay_ns} {pin} = model_{pin};\n")
+            connections = ", ".join(f".{pin}({'model_' if delayed and d == 'output' else ''}{pin})"
+                                    for pin, d in pins.items())
+            file.write(f"  {base} u_cell ({connections});\nendmodule\n")
