@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include flow/common/common.mk
 include flow/tile/tile.mk
+include flow/common/power.mk
 -include flow/top/top.mk
 include checks/checks.mk
 include checks/flat.mk
