@@ -26,8 +26,8 @@ power_wires = $(strip \
   $(error POWER_STAGE $(1) has no parasitics))))))
 power_clocks = $(if $(filter 3_%,$(1)),ideal,propagated)
 
-# The flow writes the netlists of placement and of the final tile. Other
-# stages' netlists are written here from their databases.
+# The flow writes the netlists of placement and of the final tile beside
+# their databases. Other stages' netlists are written here from theirs.
 POWER_NETLIST := $(if $(filter 3_3_place 6_final,$(POWER_STAGE)),$(POWER_SOURCE)/$(POWER_STAGE).v,\
   $(POWER_BUILD)/$(POWER_NAME).v)
 
@@ -62,8 +62,8 @@ $(POWER_BUILD)/$(POWER_NAME).v: $(POWER_SOURCE)/$(POWER_STAGE).odb
 # the RTL's outputs in every cycle, and the replay's VCD holds every pin.
 # The VCD is kept, so that the report can be taken again without a replay.
 .PRECIOUS: $(POWER_BUILD)/%/activity.vcd
-$(POWER_BUILD)/$(POWER_NAME)_tile_%/activity.vcd: $(POWER_BUILD)/ports/done $(POWER_NETLIST) \
-    flow/tile/power_replay.py checks/netlist.py
+$(POWER_BUILD)/$(POWER_NAME)_tile_%/activity.vcd: $(POWER_BUILD)/ports/done $(POWER_SOURCE)/$(POWER_STAGE).odb \
+    $(filter $(POWER_BUILD)/%,$(POWER_NETLIST)) flow/tile/power_replay.py checks/netlist.py
 	python3 flow/tile/power_replay.py --netlist $(POWER_NETLIST) --ports $(POWER_BUILD)/ports/tile_$*.txt \
 	  --out $(@D) --timeout $(POWER_TIMEOUT)
 
@@ -77,19 +77,30 @@ $(TILE_REPORTS)/power_$(POWER_NAME)_tile_%.txt: $(POWER_BUILD)/$(POWER_NAME)_til
 	  > $(TILE_LOGS)/power_$(POWER_NAME)_tile_$*.log 2>&1 || { tail -n 3 $(TILE_LOGS)/power_$(POWER_NAME)_tile_$*.log; exit 1; }
 	mv $@.new $@
 
+# The stage's report is the first tile's, with the totals of every tile
+# replayed below it.
+POWER_TILE_REPORTS := $(foreach tile,$(POWER_TILES),$(TILE_REPORTS)/power_$(POWER_NAME)_tile_$(tile).txt)
+
+$(TILE_REPORTS)/power_$(POWER_NAME).txt: $(POWER_TILE_REPORTS)
+	cp $< $@.new
+	printf '\n%-28s %10s\n' "tile replayed" total >> $@.new
+	$(foreach tile,$(POWER_TILES),awk '$$1 == "total" { printf "%-28s %7.3f mW\n", "g_tile[$(tile)]", $$(NF - 1) }' \
+	  $(TILE_REPORTS)/power_$(POWER_NAME)_tile_$(tile).txt >> $@.new &&) true
+	mv $@.new $@
+
 .PHONY: tile-power
-tile-power: $(foreach tile,$(POWER_TILES),$(TILE_REPORTS)/power_$(POWER_NAME)_tile_$(tile).txt)
-	@head -n 14 $^
+tile-power: $(TILE_REPORTS)/power_$(POWER_NAME).txt
+	@sed -n '1,14p;/^tile replayed/,$$p' $<
 
 # ---------------------------------------------------------------- failing cases
-# The cases read the placed tile and the first 800 cycles of tile 0's
-# record, which take the tile through reset and its first vectors. The
-# corrupted copies reset the tile for one cycle, or stall it for ten, in
-# the middle of that stream.
+# The cases read the placed tile and the first 1,000 cycles of tile 0's
+# record, which take the tile through reset, its first vectors and its
+# first drain. The corrupted copies reset the tile for one cycle, or stall
+# it for ten, in the middle of that stream.
 POWER_CASE_DB      = $(CHECK_CASE_DB)
 POWER_CASE_NETLIST = $(CHECK_CASE_NETLIST)
 POWER_NEGATIVE     := $(POWER_BUILD)/negative
-POWER_CASE_CYCLES  := 800
+POWER_CASE_CYCLES  := 1000
 POWER_CASE_CYCLE   := 620
 
 power_case_record = awk -v cycles=$(POWER_CASE_CYCLES) -v from=$(POWER_CASE_CYCLE) -v to=$(2) -v field=$(1) \
