@@ -108,6 +108,7 @@ power_case_record = awk -v cycles=$(POWER_CASE_CYCLES) -v from=$(POWER_CASE_CYCL
   $(POWER_BUILD)/ports/tile_0.txt
 
 .PHONY: tile-power-negative
+checks-negative: tile-power-negative
 tile-power-negative: $(POWER_BUILD)/ports/done $(POWER_CASE_DB)
 	@mkdir -p $(POWER_NEGATIVE)
 	$(call power_case_record,1,0,0) > $(POWER_NEGATIVE)/short.txt
