@@ -12,6 +12,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/common/common.mk
 include flow/tile/tile.mk
+include flow/common/power.mk
 -include flow/top/top.mk
 include checks/checks.mk
 include checks/flat.mk
