@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tally.py : timing, clock, Vt and leakage tally of one level
+# tally.py : timing, clock, Vt, leakage and power tally of one level
 # ============================================================================
 
 import argparse
@@ -37,11 +37,12 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=("tile", "top"))
     parser.add_argument("--db", required=True, help="the level's final database")
-    parser.add_argument("--views", required=True, help="prefix of PREFIX_CORNER.spef and PREFIX_MODE.sdc")
+    parser.add_argument("--views", required=True, help="prefix of PREFIX_CORNER.spef and PREFIX_MODE_CORNER.sdc")
     parser.add_argument("--before", help="database before Vt recovery")
     parser.add_argument("--after", help="database after Vt recovery")
     parser.add_argument("--tile-views", help="top: prefix of the tile's PREFIX.lef and PREFIX_CORNER.lib")
     parser.add_argument("--tile-tally", help="top: the tile's tally folder, for its leakage")
+    parser.add_argument("--power", help="the level's power breakdown, from checks/power_breakdown.py")
     parser.add_argument("--package", default="rtl/whitby_pkg.sv")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--vts", default="R L SL")
@@ -77,8 +78,9 @@ def timing_session(arguments, inputs, folder, mode, corner, threads):
     results = folder / f"{mode}_{corner}.txt"
     results.unlink(missing_ok=True)
     environment = {"LEVEL": arguments.level, "MODE": mode, "CORNER": corner, "DB": inputs["database"],
-                   "SPEF": inputs[f"SPEF {corner}"], "SDC": inputs[f"SDC {mode}"], "FLOW_DIR": arguments.flow_dir,
-                   "VTS": arguments.vts, "THREADS": str(threads), "RESULTS": str(results),
+                   "SPEF": inputs[f"SPEF {corner}"], "SDC": inputs[f"SDC {mode} {corner}"],
+                   "FLOW_DIR": arguments.flow_dir, "VTS": arguments.vts, "THREADS": str(threads),
+                   "RESULTS": str(results),
                    "CELLS": "1" if (mode, corner) == ("func", "SS") else "0",
                    "TILE_LEF": inputs.get("tile LEF", ""), "TILE_LIB": inputs.get(f"tile Liberty {corner}", "")}
     command = ["openroad", "-threads", str(threads), "-no_splash", "-exit", "checks/tally.tcl"]
@@ -170,7 +172,7 @@ def origin(pattern):
 
 def timing_lines(sessions):
     lines = ["1. Timing", "", "Slack in ps on the final database with the extracted SPEF and the SDC view of each",
-             "mode, one session per mode and corner.", ""]
+             "mode and corner, one session per mode and corner.", ""]
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -191,7 +193,7 @@ def timing_lines(sessions):
 def port_lines(sessions):
     lines = ["2. Port Groups", "",
              "Worst slack in ps of the paths from each group's inputs and to its outputs. The budget is",
-             "the SDC's -max port delay, counted from the clock arrival at the SDC's reference register,",
+             "the SDC's -max port delay, counted from the clock arrival at the view's reference register,",
              "so a positive slack is what the group keeps inside the block beyond it.", ""]
     rows = []
     order = [(values[0], values[1]) for values in sessions[("func", "SS")]["port"]]
@@ -342,6 +344,13 @@ def leakage_lines(level, leakage, tile_leakage, tiles):
     return lines
 
 
+def power_lines(path, design):
+    lines = Path(path).read_text().rstrip("\n").split("\n")
+    if not lines[0].startswith(f"Power of {design} "):
+        raise TallyError(f"{path} is not the power breakdown of {design}")
+    return ["6. Power by Kind and Unit", ""] + lines
+
+
 # ---------------------------------------------------------------- main
 def main():
     arguments = parse_arguments()
@@ -357,8 +366,8 @@ def main():
     inputs = {"database": arguments.db, "database final": arguments.db}
     for corner in CORNERS:
         inputs[f"SPEF {corner}"] = f"{arguments.views}_{corner}.spef"
-    for mode in MODES:
-        inputs[f"SDC {mode}"] = f"{arguments.views}_{mode}.sdc"
+        for mode in MODES:
+            inputs[f"SDC {mode} {corner}"] = f"{arguments.views}_{mode}_{corner}.sdc"
     leakage_names = ["final"]
     if arguments.before:
         inputs["database before"] = arguments.before
@@ -370,6 +379,8 @@ def main():
             inputs[f"tile Liberty {corner}"] = f"{arguments.tile_views}_{corner}.lib"
         for name in ("before", "after", "final"):
             inputs[f"tile leakage {name}"] = f"{arguments.tile_tally}/leakage_{name}.txt"
+    if arguments.power:
+        inputs["power breakdown"] = arguments.power
     missing = [(name, path) for name, path in inputs.items() if not Path(path).is_file()]
     for name, path in missing:
         print(f"TALLY FAIL: {name} {path} is missing")
@@ -424,7 +435,7 @@ def main():
         lines = [f"{design} tally", "=" * len(f"{design} tally"), "",
                  f"{'database':19} {arguments.db}",
                  f"{'parasitics':19} {arguments.views}_{{{','.join(CORNERS)}}}.spef",
-                 f"{'constraints':19} {arguments.views}_{{{','.join(MODES)}}}.sdc",
+                 f"{'constraints':19} {arguments.views}_{{{','.join(MODES)}}}_{{{','.join(CORNERS)}}}.sdc",
                  *([f"{'before Vt recovery':19} {arguments.before}", f"{'after Vt recovery':19} {arguments.after}"]
                    if arguments.before else []),
                  f"{'annotation':19} {annotation[0]} drivers without parasitics, {annotation[1]} in part, "
@@ -435,6 +446,8 @@ def main():
             lines += clock_lines(sessions, arguments.level) + [""]
             lines += cell_lines(sessions, arguments.level, tiles) + [""]
             lines += leakage_lines(arguments.level, leakage, tile_leakage, tiles)
+            if arguments.power:
+                lines += [""] + power_lines(arguments.power, design)
         except TallyError as error:
             problems.append(str(error))
 
