@@ -16,7 +16,9 @@ clock sections (11.3 and 13), given only the requirements and those
 sections, when the tile's clock pin moved to its centre line. Findings 20
 to 22 come from a review of the changed paragraphs of section 13, given the
 same way, when the global route's derate and the tree stage's estimate
-changed. The bench runs are named by their ``+test`` argument. A run
+changed. Findings 23 to 33 come from a review of the tile's units table and
+section 8, given only the requirements and those sections, when clock gates
+and held data paths were added to cut the tile's power. The bench runs are named by their ``+test`` argument. A run
 marked as passed in signoff-tile-1 or a signoff-top run passed in that sign-off
 run, and one marked open has no recorded result yet.
 
@@ -272,3 +274,98 @@ run, and one marked open has no recorded result yet.
        instead of the nearer side. The 50 ps window of sign-off is not at
        risk.
      - sign-off's clocks check (port registers within 50 ps of the mean)
+   * - 23
+     - The copy gate's enable, stated as the copy at the end of a layer,
+       would stay high for every cycle that a stall holds the last vector in
+       S4, so one layer would load the holding registers several times; and
+       with drain credits withheld across a layer end, the next layer's copy
+       would overwrite rows not yet sent.
+     - major
+     - Section 8 now states the enable: the last vector of a layer leaving S4
+       in an advancing cycle. A stall stops the advance, so a layer gives one
+       copy, and condition B of the hold request (Ports and Registers,
+       section 7.2) freezes the pipeline while unsent rows are held.
+     - protocol (drain credits withheld), short_layers, runs; the clock gate
+       check counts one copy edge per ROWS results
+   * - 24
+     - The shadow bank is chosen at the port. A stall at a layer end fills
+       the FIFO across two layers while the next codebook after that arrives
+       before the swap, and overwrites the bank that the queued layer will
+       read.
+     - major
+     - None needed. A codebook word needs a codebook credit, and a tile
+       returns a whole codebook's credits only after the swap that frees the
+       bank (Ports and Registers, section 8.3), so that codebook cannot
+       arrive before the swap.
+     - swaps, protocol (codebook words beyond credit)
+   * - 25
+     - With the idle gate open for any valid vector in S0 to S3, a bubble in
+       mid-layer is clocked through S1 to S4, and the accumulator would add
+       the held sum of the previous vector a second time.
+     - major
+     - None needed in the design. A bubble's activations are forced to zero
+       ahead of the selects, so its products and row sum are zero, and a row
+       that was idle holds the zeros of the last bubble that passed. Section
+       8 now says so.
+     - random (bubbles, results bit-exact against the model), workload
+   * - 26
+     - A tile that is idle when a reset arrives keeps its idle gate closed
+       for the whole reset, so a flop behind the gate with a synchronous
+       reset is never reset.
+     - minor
+     - None needed. No flop behind a clock gate has a reset, and section 8
+       now says so for every gate.
+     - core_reset, both_resets; the four-state reset check
+   * - 27
+     - With the FIFO empty at the full rate every word falls through, and the
+       entry under the write pointer is clocked in every cycle with a word
+       that is never read, so the stated once-in-eleven rate is wrong.
+     - minor
+     - The write gate now stays closed for a word that leaves at once, and
+       section 8 states the enable. The gate takes the pop, which follows
+       act_in_valid, as one load per entry.
+     - clock gate check (write edges against words pushed); tile power
+       estimate on the workload
+   * - 28
+     - A word that arrives with the FIFO full was described as normal
+       behaviour, with the word silently lost.
+     - minor
+     - Section 8 now calls it a break of the credit rule of Ports and
+       Registers, section 8.2, which grants WGT_DEPTH entries.
+     - protocol (words beyond credit)
+   * - 29
+     - If S0 valid means an activation valid, tiles whose rows a smaller
+       layer does not use keep their idle gates open.
+     - minor
+     - None needed. Every layer of the slice has 16 x ROWS outputs (section
+       1), so every tile and row is used.
+     - none needed
+   * - 30
+     - The entries and holding registers now capture on gated branches while
+       their data come from flops on the free tree, and the scan chains mix
+       flops of many gates, so the hold repair on these paths and on the
+       chains grows.
+     - minor
+     - None in the plan. The flow repairs hold in both modes. The count of
+       hold buffers and how many serve scan inputs are recorded in the tile's
+       run record, and ordering the chains by clock gate is listed as open.
+     - sign-off slack at FF in both modes; the tile's run record
+   * - 31
+     - The changed sections do not state ROWS, though their flop counts hold
+       only for ROWS = 5.
+     - note
+     - None needed. Section 1 states ROWS = 5, and the counts follow it.
+     - none needed
+   * - 32
+     - The top rows of the chain table are still estimates.
+     - note
+     - None in this change. The top's stitched chains are counted by the
+       floorplan check on every layout.
+     - floorplan check of the top
+   * - 33
+     - The scan ports of the 256 tile chains and their sides are not given,
+       and scan_en at the gates' test pins must be timed in shift.
+     - note
+     - None needed. Ports and Registers gives the scan bus and its pins, and
+       the flow times scan_en to every gate in both modes.
+     - sign-off slack in shift

@@ -325,38 +325,58 @@ against the 2,680 estimated. The chains are stitched after placement.
 
 Clock gates are ASAP7 ICG cells behind the ``whitby_clock_gate`` wrapper, with
 ``scan_en`` as their test enable. A gate's enable is sampled while the clock is
-low, so every enable below is decoded from registers of the tile and never
-from a port in the same cycle. A tile holds the gates listed in the table
-below.
+low and must be stable before the rising edge. Every enable below is decoded
+from registers of the tile, except that the FIFO write gates also take the
+pop, which follows ``act_in_valid`` in the same cycle. Each write gate is one
+load on that path, where the feedback multiplexers of the entries were 1,320.
+A tile holds the gates listed in the table below.
 
 ================ ======= ========================== ================================ ============
 Gate             Count   Registers behind it        Enable                           Flops
 ================ ======= ========================== ================================ ============
-codebook load    12      one codebook word group    load word in the port register,  1,280
-                         of one bank                its word slot, shadow bank
+codebook load    12      one codebook word group    codebook word in the port        1,280
+                         of one bank                register, its word slot, shadow
+                                                    bank
 FIFO write       11      one weight FIFO entry      weight word in the port register 1,320
-                                                    and the write pointer at the
-                                                    entry
-drain copy       1       the ROWS holding           copy of the accumulators at the  160
-                         registers                  end of a layer
+                                                    that does not leave at once, and
+                                                    the write pointer at the entry
+drain copy       1       the ROWS holding           the last vector of a layer       160
+                         registers                  leaving S4 while the pipeline
+                                                    advances
 idle             ROWS    S1 to S4 of one MAC row    a valid vector in S0 to S3 and   196 each
                                                     the pipeline advancing
 ================ ======= ========================== ================================ ============
 
 Each bank of the codebook is written in CB_WORDS groups, one per codebook word,
-and each group's gate opens only in the cycle in which its word is written. A
-FIFO entry is written, and its gate opens, in every cycle in which the port
-register holds a weight word and the write pointer is at that entry. A word
-that is not pushed (it falls through to the lookup, or arrives with the FIFO
-full) leaves the pointer in place, so the next word writes the same entry
-again. At the full rate each entry is therefore clocked once in eleven cycles
-and holds its word without a feedback multiplexer. The holding registers of
-the drain are clocked only by the copy, once per layer.
+and each group's gate opens only in the cycle in which its word is written.
+
+A FIFO entry is written, and its gate opens, in every cycle in which the port
+register holds a weight word that does not leave in that cycle and the write
+pointer is at the entry. A word that leaves at once, because the FIFO is empty
+and a valid vector advances, writes no entry. A word that arrives with the
+FIFO full breaks the credit rule of Ports and Registers, section 8.2. It is
+written into the spare entry under the write pointer and is lost, since the
+pointer does not move. An entry is therefore clocked once per word that it
+holds, and holds its word without a feedback multiplexer.
+
+The drain's copy is taken when the last vector of a layer leaves S4 in an
+advancing cycle. A stall stops the advance, so a layer gives exactly one copy,
+and the hold request freezes the pipeline while the drain still holds unsent
+rows (Ports and Registers, section 7.2), so a copy never meets them.
 
 The idle gate of the S1 to S4 registers is enabled when a valid vector is in
 S0 to S3 and the pipeline advances, so an idle or frozen tile stops the clock
-of its datapath from S1 to S4. The per-stage valid and last flags are not
-gated. No codebook, FIFO entry or holding register flop has a reset.
+of its datapath from S1 to S4. The accumulator adds in every row clock, bubbles
+included, because a bubble's activations are forced to zero and its row sum
+is zero. The per-stage valid and last flags are not gated. No flop behind a
+clock gate has a reset.
+
+Two data paths are held still for the same reason. The codebook banks see
+the port register's data only while it holds a codebook word, and zeros
+otherwise, because the port register follows ``wgt_data`` in every cycle,
+valid or not. The lookup's index register takes the port register's word
+only when it is a weight word and the FIFO is empty. Otherwise it takes the
+FIFO head, which changes only with a pop, so bubbles leave it still.
 
 From the first clock edge of a reset on, every enable is low, because the
 port register's valid flag, the stage flags and the last flags reset to 0, so
