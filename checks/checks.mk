@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan, unknown-state, idle gate, Vt, leakage and floorplan checks
+# checks.mk : scan, unknown-state, clock gate, Vt, leakage and floorplan checks
 # ============================================================================
 
 CHECKS          := build/checks
@@ -55,13 +55,14 @@ check-xcheck:
 check-xcheck-negative:
 	$(EXPECT_FAIL) tests/cases/xcheck_faults.txt $(XCHECK) --out $(CHECKS)/xcheck_negative --plusargs
 
-# ---------------------------------------------------------------- idle gates
+# ---------------------------------------------------------------- idle, write and copy gates
 # The slice bench, with a monitor bound to every gate cell, counts the edges
-# of the MAC rows' idle gates. Sign-off's benches may not reach inside the
-# design, so this count runs here.
+# of the MAC rows' idle gates, and a monitor bound to every tile holds the
+# edges of its FIFO write gates and its copy gate to what its pins show.
+# Sign-off's benches may not reach inside the design, so this count runs here.
 IDLE_GATES = python3 checks/idle_gates.py --design designs/whitby_top.json --threads $(CHECK_THREADS)
 
-.PHONY: check-idle-gates check-idle-gates-negative
+.PHONY: check-idle-gates check-idle-gates-negative check-clock-gates-negative
 check-idle-gates:
 	$(IDLE_GATES) --out $(CHECKS)/idle_gates
 
@@ -74,6 +75,20 @@ check-idle-gates-negative:
 	sed -E "s/^(  assign datapath_enable = ).*;$$/\11'b0;/" rtl/tile_control.sv \
 	  > $(CHECKS)/idle_gates_closed/tile_control.sv
 	$(EXPECT_FAIL) tests/cases/idle_gates_faults.txt $(IDLE_GATES)
+
+# Copies of the weight port with the write gate of entry 3 open in every
+# cycle and closed in every cycle, and the same two for the drain's copy gate
+check-clock-gates-negative:
+	@mkdir -p $(addprefix $(CHECKS)/clock_gates_,write_open write_closed copy_open copy_closed)
+	sed -E "s/^(    assign write = )(.*);$$/\1(i == 3) ? 1'b1 : \2;/" rtl/tile_weight_port.sv \
+	  > $(CHECKS)/clock_gates_write_open/tile_weight_port.sv
+	sed -E "s/^(    assign write = )(.*);$$/\1(i == 3) ? 1'b0 : \2;/" rtl/tile_weight_port.sv \
+	  > $(CHECKS)/clock_gates_write_closed/tile_weight_port.sv
+	sed -E "s/^(    \.enable +\()copy(\),)$$/\11'b1\2/" rtl/tile_drain.sv \
+	  > $(CHECKS)/clock_gates_copy_open/tile_drain.sv
+	sed -E "s/^(    \.enable +\()copy(\),)$$/\11'b0\2/" rtl/tile_drain.sv \
+	  > $(CHECKS)/clock_gates_copy_closed/tile_drain.sv
+	$(EXPECT_FAIL) tests/cases/clock_gates_faults.txt $(IDLE_GATES)
 
 # ---------------------------------------------------------------- Vt mix
 VT_MIX = $(CHECK_PYTHON_OR) checks/vt_mix.py
@@ -229,9 +244,10 @@ check-clock-tree-negative: | $(CLOCK_TREE_NEGATIVE)
 checks: check-scan-tile check-scan-top check-xcheck check-idle-gates check-vt-tile check-vt-top \
         check-leakage-tile check-leakage-top check-leakage-recovery check-floorplan-tile check-floorplan-top \
         check-clock-tree check-clock-tree-routed
-checks-negative: check-scan-negative check-xcheck-negative check-idle-gates-negative check-vt-negative \
+checks-negative: check-scan-negative check-xcheck-negative check-idle-gates-negative check-clock-gates-negative \
+                 check-vt-negative \
                  check-leakage-negative check-floorplan-negative check-floorplan-top-negative \
                  check-clock-tree-negative
 
 CI_TARGETS += check-floorplan-tile check-floorplan-negative check-xcheck check-xcheck-negative \
-              check-idle-gates check-idle-gates-negative
+              check-idle-gates check-idle-gates-negative check-clock-gates-negative
