@@ -118,6 +118,8 @@ module tile_clock_gates
   // figures
   longint judged = 0;
   longint words = 0;
+  longint writes = 0;
+  longint through = 0;
   int     late = 0;
   longint write_edges = 0;
   longint write_extra = 0;
@@ -211,6 +213,7 @@ module tile_clock_gates
     automatic logic   pop_fifo;
     automatic logic   pop_port;
     automatic logic   push;
+    automatic logic   write_due;
 
     if (!found) find_gates();
     judge = known && sampled && !scan_q && complete;
@@ -226,24 +229,34 @@ module tile_clock_gates
       if (i < ENTRIES && delta[i] != 0) write_count++;
     end
 
+    // A weight word in the port register writes an entry unless it leaves at
+    // once, with the FIFO empty and a valid vector advancing.
+    pop       = advance && act_valid_q;
+    pop_fifo  = pop && fill > 0;
+    pop_port  = pop && fill == 0 && port_word;
+    push      = port_word && !pop_port && (fill < WGT_DEPTH || pop_fifo);
+    write_due = port_word && !pop_port;
+
     if (judge) begin
       judged++;
       words       += longint'(port_word);
+      writes      += longint'(write_due);
+      through     += longint'(pop_port);
       write_edges += write_count;
       for (int i = 0; i < ENTRIES; i++) begin
         write_total[i] += delta[i];
         if (delta[i] != 0) epoch_written[i] = 1'b1;
       end
-      if (write_count > int'(port_word)) begin
+      if (write_count > int'(write_due)) begin
         if (first_write_extra == "")
-          first_write_extra = $sformatf("%0d write gate edges for %0d weight words in the port register (%s, %0t)",
-                                        write_count, port_word, gate_list(delta, ENTRIES), $time);
-        if (port_word) write_double++;
+          first_write_extra = $sformatf("%0d write gate edges for %0d weight words to write (%s, %0t)",
+                                        write_count, write_due, gate_list(delta, ENTRIES), $time);
+        if (write_due) write_double++;
         else write_extra++;
       end
-      if (write_count < int'(port_word)) begin
+      if (write_count < int'(write_due)) begin
         if (first_write_missing == "")
-          first_write_missing = $sformatf("no write gate edge for a weight word in the port register (%0t)", $time);
+          first_write_missing = $sformatf("no write gate edge for a weight word to write (%0t)", $time);
         write_missing++;
       end
 
@@ -277,10 +290,6 @@ module tile_clock_gates
     end
 
     // model, from the cycle before to this one
-    pop      = advance && act_valid_q;
-    pop_fifo = pop && fill > 0;
-    pop_port = pop && fill == 0 && port_word;
-    push     = port_word && !pop_port && (fill < WGT_DEPTH || pop_fifo);
     if (judge) begin
       pushes += int'(push);
       if (in_reset) close_epoch();
@@ -324,8 +333,9 @@ module tile_clock_gates
       if (write_total[i] > high) high = write_total[i];
       if (write_total[i] == 0) silent++;
     end
-    $display({$sformatf("CLOCK GATES TILE %s rows=%0d write_gates=%0d copy_gates=%0d judged=%0d words=%0d late=%0d",
-                        tile, ROWS, write_gates, copy_gates, judged, words, late),
+    $display({$sformatf("CLOCK GATES TILE %s rows=%0d write_gates=%0d copy_gates=%0d judged=%0d words=%0d writes=%0d",
+                        tile, ROWS, write_gates, copy_gates, judged, words, writes),
+              $sformatf(" through=%0d late=%0d", through, late),
               $sformatf(" write_edges=%0d gate_low=%0d gate_high=%0d silent_gates=%0d pushes_max=%0d epochs=%0d",
                         write_edges, low, high, silent, pushes_max, epochs),
               $sformatf(" epochs_short=%0d write_extra=%0d write_double=%0d write_missing=%0d",

@@ -37,7 +37,7 @@ def fail(reason):
 # Each tile's monitor prints one line of figures and the first fault of each
 # kind, and the rules below are applied to those figures.
 FIGURE = re.compile(r"(\w+)=(-?\d+)")
-FIGURES = ("rows write_gates copy_gates judged words late write_edges gate_low gate_high silent_gates pushes_max "
+FIGURES = ("rows write_gates copy_gates judged words writes through late write_edges gate_low gate_high silent_gates pushes_max "
            "epochs epochs_short write_extra write_double write_missing copies copy_edges copy_extra copy_missing "
            "results rows_pending rows_dropped rows_short rows_over").split()
 
@@ -87,8 +87,9 @@ def judge_tiles(output):
             problems.append(f"{where}: write gate stuck closed, {got['write_missing']} weight words without an "
                             f"edge, {got['silent_gates']} gates without an edge after up to {got['pushes_max']} "
                             f"pushes between resets; {first}")
-        if got["write_edges"] != got["words"]:
-            problems.append(f"{where}: {got['write_edges']} write gate edges for {got['words']} weight words")
+        if got["write_edges"] != got["writes"] or got["writes"] + got["through"] != got["words"]:
+            problems.append(f"{where}: {got['write_edges']} write gate edges for {got['writes']} weight words to "
+                            f"write, {got['through']} that left at once and {got['words']} in all")
         if got["copy_extra"] or got["rows_over"]:
             problems.append(f"{where}: copy gate held open, {got['copy_extra']} edges with no copy due, "
                             f"{got['rows_over']} times more rows than ROWS pending; {first}")
@@ -108,12 +109,12 @@ def judge_tiles(output):
 
 
 def print_table(name, tiles):
-    print(f"{name}: {'tile':>4} {'words':>6} {'late':>4} {'writes':>6} {'per gate':>9} {'pushes':>6} "
+    print(f"{name}: {'tile':>4} {'words':>6} {'late':>4} {'through':>7} {'writes':>6} {'per gate':>9} {'pushes':>6} "
           f"{'copies':>6} {'edges':>6} {'results':>7} {'pending':>7} {'dropped':>7}")
     for tile, got in sorted(tiles.items(), key=order):
         if any(key not in got for key in FIGURES):
             continue
-        print(f"{name}: {tile!s:>4} {got['words'] + got['late']:6d} {got['late']:4d} {got['write_edges']:6d} "
+        print(f"{name}: {tile!s:>4} {got['words'] + got['late']:6d} {got['late']:4d} {got['through']:7d} {got['write_edges']:6d} "
               f"{got['gate_low']:4d}-{got['gate_high']:<4d} {got['pushes_max']:6d} {got['copies']:6d} "
               f"{got['copy_edges']:6d} {got['results']:7d} {got['rows_pending']:7d} {got['rows_dropped']:7d}")
 

@@ -133,7 +133,23 @@ the same netlist found the 1,320 FIFO entry flops (120 behind each write
 gate) and the 160 holding flops behind the copy gate all on chains, with
 every gate's test enable driven from ``scan_en`` and its clock from ``clk``.
 
-4. Not Checked
+4. Words That Leave at Once
+===========================
+
+A later commit closes the write gate for a weight word that leaves at once,
+with the FIFO empty and a valid vector advancing, since such a word is never
+read from the entry. The monitor now models that case from the pins: a word
+in the port register is written unless it leaves at once, and the edges must
+equal the words written, with the words written and the words that left at
+once adding up to the words in the port register. ``make check-idle-gates``
+on that commit passed all 12 runs with the same word and edge counts as
+above, and in every run of every tile no word left at once, because the
+weight buffer model keeps each tile's FIFO ahead of its vectors. A copy that
+writes these words as well could therefore not be seen to fail: the case was
+run and the check passed it, so it is not among the failing cases, and the
+gate's exclusion of such a word is exercised by no bench run.
+
+5. Not Checked
 ==============
 
 The count sees how many gates open in a cycle, not which entry should open,
