@@ -324,8 +324,8 @@ run, and one marked open has no recorded result yet.
      - The write gate now stays closed for a word that leaves at once, and
        section 8 states the enable. The gate takes the pop, which follows
        act_in_valid, as one load per entry.
-     - clock gate check (write edges against words pushed); tile power
-       estimate on the workload
+     - clock gate check (write edges against words written); no bench
+       run has a word that leaves at once (clock-gates-1)
    * - 28
      - A word that arrives with the FIFO full was described as normal
        behaviour, with the word silently lost.
