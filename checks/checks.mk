@@ -77,13 +77,18 @@ check-idle-gates-negative:
 	$(EXPECT_FAIL) tests/cases/idle_gates_faults.txt $(IDLE_GATES)
 
 # Copies of the weight port with the write gate of entry 3 open in every
-# cycle and closed in every cycle, and the same two for the drain's copy gate
+# cycle and closed in every cycle, and the same two for the drain's copy gate.
+# The weight port's third copy clocks entry 0's gate on the inverted clock,
+# which writes the same words half a cycle early and survives sign-off's
+# mutant check.
 check-clock-gates-negative:
-	@mkdir -p $(addprefix $(CHECKS)/clock_gates_,write_open write_closed copy_open copy_closed)
+	@mkdir -p $(addprefix $(CHECKS)/clock_gates_,write_open write_closed write_inverted copy_open copy_closed)
 	sed -E "s/^(    assign write = )(.*);$$/\1(i == 3) ? 1'b1 : \2;/" rtl/tile_weight_port.sv \
 	  > $(CHECKS)/clock_gates_write_open/tile_weight_port.sv
 	sed -E "s/^(    assign write = )(.*);$$/\1(i == 3) ? 1'b0 : \2;/" rtl/tile_weight_port.sv \
 	  > $(CHECKS)/clock_gates_write_closed/tile_weight_port.sv
+	sed -E "s/^(      \.clk +\()clk(\),)$$/\1(i == 0) ? !clk : clk\2/" rtl/tile_weight_port.sv \
+	  > $(CHECKS)/clock_gates_write_inverted/tile_weight_port.sv
 	sed -E "s/^(    \.enable +\()copy(\),)$$/\11'b1\2/" rtl/tile_drain.sv \
 	  > $(CHECKS)/clock_gates_copy_open/tile_drain.sv
 	sed -E "s/^(    \.enable +\()copy(\),)$$/\11'b0\2/" rtl/tile_drain.sv \

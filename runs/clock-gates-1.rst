@@ -149,6 +149,13 @@ writes these words as well could therefore not be seen to fail: the case was
 run and the check passed it, so it is not among the failing cases, and the
 gate's exclusion of such a word is exercised by no bench run.
 
+Sign-off's mutant check of the tile on that commit left mutant 6 alive: the
+clock of entry 0's write gate inverted, which writes the same words half a
+cycle early, so no port changes. A fifth failing case makes that copy, and
+the check fails it (``write gate held open``, its edges land in the cycle
+before the word's), so ``make check-clock-gates-negative`` now holds five
+cases, all failing as they must.
+
 5. Not Checked
 ==============
 
