@@ -65,3 +65,7 @@ power-before-1,tile,power,,,,,,,c7ad447
 power-before-1,top,power,,,,,,,c7ad447
 views-1,tile,views,5.5,0.0,5.8,,,,ceb1b80
 views-1,top,views,111.8,0.0,5.6,,,,ceb1b80
+power-recovery-1,tile,grt,5.2,0.0,4.7,,,3862.1,252d0ea
+power-recovery-1,tile,grt,4.9,0.0,3.7,,,3858.2,60a1fb2
+signoff-tile-5,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
+record-tile-2,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
