@@ -473,41 +473,45 @@ north and the vector unit on the south. The control region is at the west
 end, next to the activation and ring pins, and holds the input buffer, the
 sequencer and the ring node in that order from the west edge. The 16 tiles
 follow in one row, tile 0 next to the control region, with plain channels of
-5.076 um between them that hold only top-level repeaters, clock buffers, taps
+5.184 um between them that hold only top-level repeaters, clock buffers, taps
 and fill.
 
 A tile's width follows from its cell area and its height from the strip. The
-five-row tile synthesizes to 3,270.9 um2 of cells before the scan flops are
-swapped in. At the starting utilization of 58% this needs 5,639 um2, which
-over 416 working rows of 0.27 um (112.32 um) gives a width of 50.21 um, or 930
-sites of 0.054 um. The height of 416 rows keeps the strip near 8:1, whereas
-the 370 rows planned for four rows per tile would have stretched the same
-cells to about 9.8:1. One row of margin north and south brings the outline to
-418 rows. The control region is sized in the same way from its 1,372.3 um2 of
-cells, scan flops included, at 55% over the core's 426 rows. The channel is
-the width nearest 5 um at which the tile pitch is a whole number of M4 and M5
-tracks (48 nm). The table below gives the sizes of the built floorplan.
+five-row tile synthesizes to 2,982.8 um2 of cells before the scan flops are
+swapped in. At the starting utilization of 58% this needs 5,143 um2, which
+over 416 working rows of 0.27 um (112.32 um) gives a width of 45.79 um, or 848
+sites of 0.054 um. The height of 416 rows was set when the tile, without its
+FIFO write gates, synthesized to 3,270.9 um2 and was 50.22 um wide, which kept
+the strip near 8:1 (7.89:1), whereas the 370 rows planned for four rows per
+tile would have stretched those cells to about 9.8:1. The height is kept, so
+the slice fits the same slot between the weight buffer and the vector unit,
+and the narrower tile brings the strip to 7.29:1. One row of margin north and
+south brings the outline to 418 rows. The control region is sized in the
+same way from its 1,372.3 um2 of cells, scan flops included, at 55% over the
+core's 426 rows. The channel is the width nearest 5 um at which the tile
+pitch is a whole number of M4 and M5 tracks (48 nm). The table below gives
+the sizes of the built floorplan.
 
 =================== ======================= ===================================================
 Item                Size                    Derivation
 =================== ======================= ===================================================
-tile                50.220 x 112.860 um     930 sites by 418 rows (416 working rows and a
+tile                45.792 x 112.860 um     848 sites by 418 rows (416 working rows and a
                                             margin row north and south), 58.0% at floorplan
 control region      21.708 x 115.020 um     402 sites by the core's 426 rows, 1,372.3 um2 at
                                             55%
-channel             5.076 um                94 sites, repeaters and clock buffers (BUFx12f is
+channel             5.184 um                96 sites, repeaters and clock buffers (BUFx12f is
                                             0.97 um)
-tile pitch          55.296 um               tile plus one channel, 1,152 tracks of 48 nm
-die                 911.952 x 115.560 um    21.708 + 17 x 5.076 + 16 x 50.220 + 2 x 0.216 um
+tile pitch          50.976 um               tile plus one channel, 1,062 tracks of 48 nm
+die                 842.940 x 115.560 um    21.708 + 17 x 5.184 + 16 x 45.792 + 2 x 0.216 um
                                             margins by 112.860 + 2 x 1.350 um (four port
-                                            buffer rows and a margin row on each side), 7.89:1
+                                            buffer rows and a margin row on each side), 7.29:1
 =================== ======================= ===================================================
 
 The 17 channels lie west of each tile and east of tile 15. Tile k starts
-27.000 + 55.296 k um from the west edge and 1.350 um from the south edge,
+27.108 + 50.976 k um from the west edge and 1.350 um from the south edge,
 and every tile is placed in R0. The utilization at floorplan is taken over the
 416 working rows, with the cell area of the synthesized netlist. The outline is
-fixed at RTL freeze, which has not been declared.
+fixed at RTL freeze (section 16).
 
 11.2 Inside a Tile
 ------------------
@@ -833,9 +837,12 @@ at TT before and after that step as an estimate.
 16. RTL Freeze
 ==============
 
-The RTL is frozen at commit ``f83d6df``, the last change to ``rtl/``, with
-ROWS = 5. The frozen tile measures 50.22 x 112.86 um (5,667.8 um2), and its
-27,586 placed cells cover 4,070.6 um2, 72.8% of the core, in the signed-off
-run signoff-tile-3. From the freeze on, every change to ``rtl/`` names the
+The RTL is frozen at commit ``60a1fb2``, the last change to ``rtl/``, with
+ROWS = 5. That change and the one before it (``252d0ea``) added the tile's
+FIFO write and copy gates and held the codebook and index data paths still,
+for power (section 8), after release 1.0 had been frozen at ``f83d6df``.
+The frozen tile measures 45.792 x 112.860 um (5,168.1 um2), and its 25,211
+placed cells cover 3,838.2 um2, 74.6% of the core, in the signed-off run
+record-tile-2. From the freeze on, every change to ``rtl/`` names the
 report, the review finding or the failing test that calls for it, and CI runs
 the coverage check with the bench.
