@@ -135,4 +135,11 @@ flops by clock gate would remove most of them, and is not done. They draw
 
 The power of the remaining repeater groups (index registers, position
 registers, read pointer, 0.72 mW in all) was not attacked, and no change to
-the clock tree's buffers or clustering was tried.
+the clock tree's buffers or clustering was tried. The tree builder chose
+BUFx16f for 531 of the tile's clock buffers, which draw 1.40 mW. The trees
+of the five MAC rows' idle gates, clocked whenever a row works, take 0.65 mW
+of that (101 buffers for 980 flops), and the free tree's leaves 0.34 mW.
+Smaller leaf buffers are the next item of the clock's power.
+
+A run of ``signoff run`` after the record (signoff-tile-6) compared every
+recorded figure and gave SIGNOFF PASS whitby_tile, 28 checks passed.

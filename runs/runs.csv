@@ -69,3 +69,4 @@ power-recovery-1,tile,grt,5.2,0.0,4.7,,,3862.1,252d0ea
 power-recovery-1,tile,grt,4.9,0.0,3.7,,,3858.2,60a1fb2
 signoff-tile-5,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
 record-tile-2,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
+signoff-tile-6,tile,signoff,5.7,0.0,6.0,0,0,3838.2,af82e1b
