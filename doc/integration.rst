@@ -305,6 +305,34 @@ left to the chip. The drop in the package, the bumps and any chip wiring
 ahead of them belongs to the chip's own budget and adds to these figures.
 The slice uses 1.7% of its 3%.
 
+4.4 Power
+---------
+
+Release 1.1 gates the clock of the tile's weight FIFO entries and holding
+registers and holds its codebook and index data paths still (Whitby-GEMM
+Specification, section 8). Sign-off's power of the rebuilt tile at TT on the
+workload is 7.524 mW against 11.231 mW in release 1.0 (signoff-tile-6 and
+release-1). The table below gives both by kind, from the tally's breakdown
+of each sign-off power table (power-recovery-1, mW).
+
+=========================== ================ ================
+Kind                        Release 1.0      Release 1.1 tile
+=========================== ================ ================
+registers                   4.049            2.425
+clock buffers and gates     2.402            1.454
+repeater and slew buffers   1.635            0.716
+port buffers                0.086            0.095
+hold buffers                0.241            0.332
+other logic                 2.818            2.502
+total                       11.231           7.524
+=========================== ================ ================
+
+The tile's power follows its activity. The workload keeps every FIFO ahead
+of its vectors and sends random data in cycles without a word, and a layer
+stream with fewer valid vectors or more codebook swaps moves these figures.
+The top's layout around the rebuilt tile has not yet been signed off, so the
+slice's figure of section 2.1 (183.3 mW) is still release 1.0's.
+
 5. Clocks
 =========
 
