@@ -70,3 +70,4 @@ power-recovery-1,tile,grt,4.9,0.0,3.7,,,3858.2,60a1fb2
 signoff-tile-5,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
 record-tile-2,tile,signoff,5.7,0.0,6.0,0,0,3838.2,592115c
 signoff-tile-6,tile,signoff,5.7,0.0,6.0,0,0,3838.2,af82e1b
+clock-buffers-1,tile,grt,5.0,0.0,5.0,,,3805.6,60a1fb2
