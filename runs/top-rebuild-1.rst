@@ -1,0 +1,67 @@
+==================================================================
+top-rebuild-1 : the top laid out around the clock-gated tile
+==================================================================
+
+The clock-gated tile (signoff-tile-6) is 45.792 um wide against 50.220 um,
+so the top was built again from synthesis in the stored build folder, with
+the tile's final views, on 8 threads and the detailed route on 12.
+
+1. Floorplan and Global Route
+=============================
+
+The floorplan follows the tile's LEF: channels of 5.184 um, a tile pitch of
+50.976 um and a die of 842.940 x 115.560 um (7.29:1) against 911.952 x
+115.560 um. The global route has no overflow on any layer (2.7% of the
+resources in use) and the flow's estimate reads setup +111.1 ps at SS and
+hold +9.1 ps at FF.
+
+The clock tree check on the global route's estimate
+(``make check-clock-tree-estimate``) passed:
+
+.. code-block:: text
+
+   clk arrival at the tile clock pins (ps)     SS        FF
+   spread                                      18.6      16.3   (at most 20 ps)
+   control - tiles                             -0.1      +0.3   (within +/-30 ps)
+   CLOCK TREE PASS
+
+2. Detailed Route
+=================
+
+The detailed route ran its 30 iterations in 2 h 3 min on 12 threads and
+ended with one marker, an M3 spacing between a signal net and VSS in the
+control region (x = 9.9 um, y = 77 um), where the grid's stacked vias to the
+first M7 strap cross every row. From the seventh iteration on the count
+moved between 1 and 11 and did not converge. The ECO's routing round takes
+up every signal net named by a remaining marker, removes its wires and
+routes it again on its guides.
+
+3. Clock Tree Before Any ECO Round
+==================================
+
+The clock tree check on the routed database and its extracted SPEF
+(the commands of ``make check-clock-tree-routed``) passed the limits and
+missed the aim of 10 ps:
+
+.. code-block:: text
+
+   tile   driver        SS       FF
+   0      clock_4_1     271.8    171.0
+   3      clock_4_3     272.9    171.8
+   7      clock_4_7     266.6    167.0
+   11     clock_4_11    259.5    160.8
+   15     clock_4_15    253.3    155.2
+   spread               19.8     16.9    (at most 20 ps)
+   control - tiles      +1.6     +0.4    (within +/-30 ps)
+   CLOCK TREE PASS
+
+The pins arrive earlier from west to east. At each branch point of the
+trunk's second and third levels the western branch is the later one, by 7
+to 10 ps, and tiles 0 to 3 lie 19 ps behind tiles 12 to 15 at SS. The trunk's geometry is
+symmetric about its root, so the difference lies in the routed wires. The
+status wires (``rst_n``, ``stall``, ``hold_req``, ``cb_full``) leave the
+control region at the west end and reach every tile's west edge at mid
+height, the clock pin's height, so the trunk's rows there are most crowded
+at the west end and thin out eastward. Moving the tile's status pins off
+the clock pin's height is the change that the README's weaknesses name,
+and it has not been made in this layout.
