@@ -534,10 +534,10 @@ the placed pins.
 ======== ============================================== ====== ===================
 Edge     Ports                                          Pins   Mean pitch (um)
 ======== ============================================== ====== ===================
-north    wgt_valid, wgt_kind, wgt_data, both credits    124    0.40
-south    res_valid, res_data, res_credit, scan          68     0.73
+north    wgt_valid, wgt_kind, wgt_data, both credits    124    0.36
+south    res_valid, res_data, res_credit, scan          68     0.66
 west     rst_n, act_in_*, stall, hold_req, cb_full      74     1.50
-east     act_out_*                                      70     1.48
+east     act_out_*                                      70     1.59
 centre   clk                                            1
 ======== ============================================== ====== ===================
 
@@ -545,7 +545,7 @@ North and south pins keep clear of the M5 supply straps. Each ``act_out_*``
 pin lies at the height of its ``act_in_*`` pin, and the control pins sit at
 mid height on the west edge. The clock pin ``clk`` is not on an edge. It is
 an M5 pin of 0.024 x 0.384 um on the M5 track nearest the tile's vertical
-centre line (25.116 um from the west edge), clear of the tile's M5 straps,
+centre line (22.908 um from the west edge), clear of the tile's M5 straps,
 at 59.036 um from the south edge. That height lies midway between two of the
 top's M6 strap pairs over the tile, so the top reaches the pin from above on
 M6 and M7 (section 13). The top's weight, result and tile
@@ -598,7 +598,7 @@ root sits in channel 8, the second level in channels 4 and 12, the third in
 channels 2, 6, 10 and 14, and a leaf driver in each odd channel 1 to 15
 drives the clock pins of the two tiles on either side of it. Because every
 tile's clock pin lies on the tile's vertical centre line (section 11.3), both
-pins of a pair are half a tile pitch (27.648 um) from their leaf driver, and
+pins of a pair are half a tile pitch (25.488 um) from their leaf driver, and
 every branch of a level has the same length, from the root down to the 16
 pins. The wires run on M6 and M7 over the tiles. The buffers of the lower
 three levels sit on the channel rows at the height of the clock pins. The
@@ -606,7 +606,7 @@ root sits one M6 strap period (5.4 um) above them and the control region's
 branch one period below, in the same gap between strap pairs, so that their
 long runs over the inner and the western tiles keep off the tracks of the
 levels below. Every branch runs 7.5 tile
-pitches, about 415 um, from the root to its pin, through four buffers.
+pitches, about 382 um, from the root to its pin, through four buffers.
 
 The trunk's nets are routed at twice the default spacing on M6 and M7, where
 they cross the tiles, at the default width, since the kit forbids an even
