@@ -65,3 +65,27 @@ height, the clock pin's height, so the trunk's rows there are most crowded
 at the west end and thin out eastward. Moving the tile's status pins off
 the clock pin's height is the change that the README's weaknesses name,
 and it has not been made in this layout.
+
+The routed SPEF at SS (``5_2_route_SS.spef``) shows where the western
+branches lose time. Every branch of a level spans the same half-perimeter
+(203.9, 102.0 and 51.2 um), but the western nets carry more coupling and
+more resistance:
+
+================ ============ ============ ============ ============
+Net              Total (fF)   Coupling     R (ohm)      Tiles
+================ ============ ============ ============ ============
+clock_2_4        22.1         2.2          3,222        0 to 7
+clock_2_12       20.9         0.1          3,110        8 to 15
+clock_3_2        13.4         3.3          2,062        0 to 3
+clock_3_6        11.6         2.2          1,773        4 to 7
+clock_3_10       10.7         0.0          1,735        8 to 11
+clock_3_14       10.7         0.0          1,814        12 to 15
+================ ============ ============ ============ ============
+
+Coupling falls from west to east as the status wires thin out, and the
+westmost third-level net also runs 16% more resistance than its twin, which
+points to detours where the rows are most crowded. Both follow the status
+wires, so moving the tile's control pins off the clock pin's height is
+taken as the fix. It is to be judged on the clock tree check of the next
+layout, global route and routed.
+
