@@ -92,790 +92,730 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the control region's chains are stitched after placement; the RTL ties the top's scan_out bits low and leaves their scan_in unread"
 
 # ---------------------------------------------------------------- power
-# Written by flow/top/bumps.py from the bump map (26 x 3 bumps, 16 um pads
+# Written by flow/top/bumps.py from the bump map (24 x 3 bumps, 16 um pads
 # on a 35 um grid) and the M9 straps of the grid. Do not edit by hand.
 [power]
 sources.VDD = [
-  ["M9", 25.039, 15.780],
-  ["M9", 25.039, 19.280],
-  ["M9", 25.039, 22.780],
-  ["M9", 25.039, 26.280],
-  ["M9", 25.039, 29.780],
-  ["M9", 16.289, 15.780],
-  ["M9", 16.289, 19.280],
-  ["M9", 16.289, 22.780],
-  ["M9", 16.289, 26.280],
-  ["M9", 16.289, 29.780],
-  ["M9", 25.039, 85.780],
-  ["M9", 25.039, 89.280],
-  ["M9", 25.039, 92.780],
-  ["M9", 25.039, 96.280],
-  ["M9", 25.039, 99.780],
-  ["M9", 16.289, 85.780],
-  ["M9", 16.289, 89.280],
-  ["M9", 16.289, 92.780],
-  ["M9", 16.289, 96.280],
-  ["M9", 16.289, 99.780],
-  ["M9", 60.039, 50.780],
-  ["M9", 60.039, 54.280],
-  ["M9", 60.039, 57.780],
-  ["M9", 60.039, 61.280],
-  ["M9", 60.039, 64.780],
-  ["M9", 51.289, 50.780],
-  ["M9", 51.289, 54.280],
-  ["M9", 51.289, 57.780],
-  ["M9", 51.289, 61.280],
-  ["M9", 51.289, 64.780],
-  ["M9", 95.039, 15.780],
-  ["M9", 95.039, 19.280],
-  ["M9", 95.039, 22.780],
-  ["M9", 95.039, 26.280],
-  ["M9", 95.039, 29.780],
-  ["M9", 86.289, 15.780],
-  ["M9", 86.289, 19.280],
-  ["M9", 86.289, 22.780],
-  ["M9", 86.289, 26.280],
-  ["M9", 86.289, 29.780],
-  ["M9", 95.039, 85.780],
-  ["M9", 95.039, 89.280],
-  ["M9", 95.039, 92.780],
-  ["M9", 95.039, 96.280],
-  ["M9", 95.039, 99.780],
-  ["M9", 86.289, 85.780],
-  ["M9", 86.289, 89.280],
-  ["M9", 86.289, 92.780],
-  ["M9", 86.289, 96.280],
-  ["M9", 86.289, 99.780],
-  ["M9", 130.039, 50.780],
-  ["M9", 130.039, 54.280],
-  ["M9", 130.039, 57.780],
-  ["M9", 130.039, 61.280],
-  ["M9", 130.039, 64.780],
-  ["M9", 121.289, 50.780],
-  ["M9", 121.289, 54.280],
-  ["M9", 121.289, 57.780],
-  ["M9", 121.289, 61.280],
-  ["M9", 121.289, 64.780],
-  ["M9", 165.039, 15.780],
-  ["M9", 165.039, 19.280],
-  ["M9", 165.039, 22.780],
-  ["M9", 165.039, 26.280],
-  ["M9", 165.039, 29.780],
-  ["M9", 156.289, 15.780],
-  ["M9", 156.289, 19.280],
-  ["M9", 156.289, 22.780],
-  ["M9", 156.289, 26.280],
-  ["M9", 156.289, 29.780],
-  ["M9", 165.039, 85.780],
-  ["M9", 165.039, 89.280],
-  ["M9", 165.039, 92.780],
-  ["M9", 165.039, 96.280],
-  ["M9", 165.039, 99.780],
-  ["M9", 156.289, 85.780],
-  ["M9", 156.289, 89.280],
-  ["M9", 156.289, 92.780],
-  ["M9", 156.289, 96.280],
-  ["M9", 156.289, 99.780],
-  ["M9", 200.039, 50.780],
-  ["M9", 200.039, 54.280],
-  ["M9", 200.039, 57.780],
-  ["M9", 200.039, 61.280],
-  ["M9", 200.039, 64.780],
-  ["M9", 191.289, 50.780],
-  ["M9", 191.289, 54.280],
-  ["M9", 191.289, 57.780],
-  ["M9", 191.289, 61.280],
-  ["M9", 191.289, 64.780],
-  ["M9", 235.039, 15.780],
-  ["M9", 235.039, 19.280],
-  ["M9", 235.039, 22.780],
-  ["M9", 235.039, 26.280],
-  ["M9", 235.039, 29.780],
-  ["M9", 226.289, 15.780],
-  ["M9", 226.289, 19.280],
-  ["M9", 226.289, 22.780],
-  ["M9", 226.289, 26.280],
-  ["M9", 226.289, 29.780],
-  ["M9", 235.039, 85.780],
-  ["M9", 235.039, 89.280],
-  ["M9", 235.039, 92.780],
-  ["M9", 235.039, 96.280],
-  ["M9", 235.039, 99.780],
-  ["M9", 226.289, 85.780],
-  ["M9", 226.289, 89.280],
-  ["M9", 226.289, 92.780],
-  ["M9", 226.289, 96.280],
-  ["M9", 226.289, 99.780],
-  ["M9", 270.039, 50.780],
-  ["M9", 270.039, 54.280],
-  ["M9", 270.039, 57.780],
-  ["M9", 270.039, 61.280],
-  ["M9", 270.039, 64.780],
-  ["M9", 261.289, 50.780],
-  ["M9", 261.289, 54.280],
-  ["M9", 261.289, 57.780],
-  ["M9", 261.289, 61.280],
-  ["M9", 261.289, 64.780],
-  ["M9", 305.039, 15.780],
-  ["M9", 305.039, 19.280],
-  ["M9", 305.039, 22.780],
-  ["M9", 305.039, 26.280],
-  ["M9", 305.039, 29.780],
-  ["M9", 296.289, 15.780],
-  ["M9", 296.289, 19.280],
-  ["M9", 296.289, 22.780],
-  ["M9", 296.289, 26.280],
-  ["M9", 296.289, 29.780],
-  ["M9", 305.039, 85.780],
-  ["M9", 305.039, 89.280],
-  ["M9", 305.039, 92.780],
-  ["M9", 305.039, 96.280],
-  ["M9", 305.039, 99.780],
-  ["M9", 296.289, 85.780],
-  ["M9", 296.289, 89.280],
-  ["M9", 296.289, 92.780],
-  ["M9", 296.289, 96.280],
-  ["M9", 296.289, 99.780],
-  ["M9", 340.039, 50.780],
-  ["M9", 340.039, 54.280],
-  ["M9", 340.039, 57.780],
-  ["M9", 340.039, 61.280],
-  ["M9", 340.039, 64.780],
-  ["M9", 331.289, 50.780],
-  ["M9", 331.289, 54.280],
-  ["M9", 331.289, 57.780],
-  ["M9", 331.289, 61.280],
-  ["M9", 331.289, 64.780],
-  ["M9", 375.039, 15.780],
-  ["M9", 375.039, 19.280],
-  ["M9", 375.039, 22.780],
-  ["M9", 375.039, 26.280],
-  ["M9", 375.039, 29.780],
-  ["M9", 366.289, 15.780],
-  ["M9", 366.289, 19.280],
-  ["M9", 366.289, 22.780],
-  ["M9", 366.289, 26.280],
-  ["M9", 366.289, 29.780],
-  ["M9", 375.039, 85.780],
-  ["M9", 375.039, 89.280],
-  ["M9", 375.039, 92.780],
-  ["M9", 375.039, 96.280],
-  ["M9", 375.039, 99.780],
-  ["M9", 366.289, 85.780],
-  ["M9", 366.289, 89.280],
-  ["M9", 366.289, 92.780],
-  ["M9", 366.289, 96.280],
-  ["M9", 366.289, 99.780],
-  ["M9", 410.039, 50.780],
-  ["M9", 410.039, 54.280],
-  ["M9", 410.039, 57.780],
-  ["M9", 410.039, 61.280],
-  ["M9", 410.039, 64.780],
-  ["M9", 401.289, 50.780],
-  ["M9", 401.289, 54.280],
-  ["M9", 401.289, 57.780],
-  ["M9", 401.289, 61.280],
-  ["M9", 401.289, 64.780],
-  ["M9", 445.039, 15.780],
-  ["M9", 445.039, 19.280],
-  ["M9", 445.039, 22.780],
-  ["M9", 445.039, 26.280],
-  ["M9", 445.039, 29.780],
-  ["M9", 436.289, 15.780],
-  ["M9", 436.289, 19.280],
-  ["M9", 436.289, 22.780],
-  ["M9", 436.289, 26.280],
-  ["M9", 436.289, 29.780],
-  ["M9", 445.039, 85.780],
-  ["M9", 445.039, 89.280],
-  ["M9", 445.039, 92.780],
-  ["M9", 445.039, 96.280],
-  ["M9", 445.039, 99.780],
-  ["M9", 436.289, 85.780],
-  ["M9", 436.289, 89.280],
-  ["M9", 436.289, 92.780],
-  ["M9", 436.289, 96.280],
-  ["M9", 436.289, 99.780],
-  ["M9", 480.039, 50.780],
-  ["M9", 480.039, 54.280],
-  ["M9", 480.039, 57.780],
-  ["M9", 480.039, 61.280],
-  ["M9", 480.039, 64.780],
-  ["M9", 471.289, 50.780],
-  ["M9", 471.289, 54.280],
-  ["M9", 471.289, 57.780],
-  ["M9", 471.289, 61.280],
-  ["M9", 471.289, 64.780],
-  ["M9", 515.039, 15.780],
-  ["M9", 515.039, 19.280],
-  ["M9", 515.039, 22.780],
-  ["M9", 515.039, 26.280],
-  ["M9", 515.039, 29.780],
-  ["M9", 506.289, 15.780],
-  ["M9", 506.289, 19.280],
-  ["M9", 506.289, 22.780],
-  ["M9", 506.289, 26.280],
-  ["M9", 506.289, 29.780],
-  ["M9", 515.039, 85.780],
-  ["M9", 515.039, 89.280],
-  ["M9", 515.039, 92.780],
-  ["M9", 515.039, 96.280],
-  ["M9", 515.039, 99.780],
-  ["M9", 506.289, 85.780],
-  ["M9", 506.289, 89.280],
-  ["M9", 506.289, 92.780],
-  ["M9", 506.289, 96.280],
-  ["M9", 506.289, 99.780],
-  ["M9", 550.039, 50.780],
-  ["M9", 550.039, 54.280],
-  ["M9", 550.039, 57.780],
-  ["M9", 550.039, 61.280],
-  ["M9", 550.039, 64.780],
-  ["M9", 541.289, 50.780],
-  ["M9", 541.289, 54.280],
-  ["M9", 541.289, 57.780],
-  ["M9", 541.289, 61.280],
-  ["M9", 541.289, 64.780],
-  ["M9", 585.039, 15.780],
-  ["M9", 585.039, 19.280],
-  ["M9", 585.039, 22.780],
-  ["M9", 585.039, 26.280],
-  ["M9", 585.039, 29.780],
-  ["M9", 576.289, 15.780],
-  ["M9", 576.289, 19.280],
-  ["M9", 576.289, 22.780],
-  ["M9", 576.289, 26.280],
-  ["M9", 576.289, 29.780],
-  ["M9", 585.039, 85.780],
-  ["M9", 585.039, 89.280],
-  ["M9", 585.039, 92.780],
-  ["M9", 585.039, 96.280],
-  ["M9", 585.039, 99.780],
-  ["M9", 576.289, 85.780],
-  ["M9", 576.289, 89.280],
-  ["M9", 576.289, 92.780],
-  ["M9", 576.289, 96.280],
-  ["M9", 576.289, 99.780],
-  ["M9", 620.039, 50.780],
-  ["M9", 620.039, 54.280],
-  ["M9", 620.039, 57.780],
-  ["M9", 620.039, 61.280],
-  ["M9", 620.039, 64.780],
-  ["M9", 611.289, 50.780],
-  ["M9", 611.289, 54.280],
-  ["M9", 611.289, 57.780],
-  ["M9", 611.289, 61.280],
-  ["M9", 611.289, 64.780],
-  ["M9", 655.039, 15.780],
-  ["M9", 655.039, 19.280],
-  ["M9", 655.039, 22.780],
-  ["M9", 655.039, 26.280],
-  ["M9", 655.039, 29.780],
-  ["M9", 646.289, 15.780],
-  ["M9", 646.289, 19.280],
-  ["M9", 646.289, 22.780],
-  ["M9", 646.289, 26.280],
-  ["M9", 646.289, 29.780],
-  ["M9", 655.039, 85.780],
-  ["M9", 655.039, 89.280],
-  ["M9", 655.039, 92.780],
-  ["M9", 655.039, 96.280],
-  ["M9", 655.039, 99.780],
-  ["M9", 646.289, 85.780],
-  ["M9", 646.289, 89.280],
-  ["M9", 646.289, 92.780],
-  ["M9", 646.289, 96.280],
-  ["M9", 646.289, 99.780],
-  ["M9", 690.039, 50.780],
-  ["M9", 690.039, 54.280],
-  ["M9", 690.039, 57.780],
-  ["M9", 690.039, 61.280],
-  ["M9", 690.039, 64.780],
-  ["M9", 681.289, 50.780],
-  ["M9", 681.289, 54.280],
-  ["M9", 681.289, 57.780],
-  ["M9", 681.289, 61.280],
-  ["M9", 681.289, 64.780],
-  ["M9", 725.039, 15.780],
-  ["M9", 725.039, 19.280],
-  ["M9", 725.039, 22.780],
-  ["M9", 725.039, 26.280],
-  ["M9", 725.039, 29.780],
-  ["M9", 716.289, 15.780],
-  ["M9", 716.289, 19.280],
-  ["M9", 716.289, 22.780],
-  ["M9", 716.289, 26.280],
-  ["M9", 716.289, 29.780],
-  ["M9", 725.039, 85.780],
-  ["M9", 725.039, 89.280],
-  ["M9", 725.039, 92.780],
-  ["M9", 725.039, 96.280],
-  ["M9", 725.039, 99.780],
-  ["M9", 716.289, 85.780],
-  ["M9", 716.289, 89.280],
-  ["M9", 716.289, 92.780],
-  ["M9", 716.289, 96.280],
-  ["M9", 716.289, 99.780],
-  ["M9", 760.039, 50.780],
-  ["M9", 760.039, 54.280],
-  ["M9", 760.039, 57.780],
-  ["M9", 760.039, 61.280],
-  ["M9", 760.039, 64.780],
-  ["M9", 751.289, 50.780],
-  ["M9", 751.289, 54.280],
-  ["M9", 751.289, 57.780],
-  ["M9", 751.289, 61.280],
-  ["M9", 751.289, 64.780],
-  ["M9", 795.039, 15.780],
-  ["M9", 795.039, 19.280],
-  ["M9", 795.039, 22.780],
-  ["M9", 795.039, 26.280],
-  ["M9", 795.039, 29.780],
-  ["M9", 786.289, 15.780],
-  ["M9", 786.289, 19.280],
-  ["M9", 786.289, 22.780],
-  ["M9", 786.289, 26.280],
-  ["M9", 786.289, 29.780],
-  ["M9", 795.039, 85.780],
-  ["M9", 795.039, 89.280],
-  ["M9", 795.039, 92.780],
-  ["M9", 795.039, 96.280],
-  ["M9", 795.039, 99.780],
-  ["M9", 786.289, 85.780],
-  ["M9", 786.289, 89.280],
-  ["M9", 786.289, 92.780],
-  ["M9", 786.289, 96.280],
-  ["M9", 786.289, 99.780],
-  ["M9", 830.039, 50.780],
-  ["M9", 830.039, 54.280],
-  ["M9", 830.039, 57.780],
-  ["M9", 830.039, 61.280],
-  ["M9", 830.039, 64.780],
-  ["M9", 821.289, 50.780],
-  ["M9", 821.289, 54.280],
-  ["M9", 821.289, 57.780],
-  ["M9", 821.289, 61.280],
-  ["M9", 821.289, 64.780],
-  ["M9", 865.039, 15.780],
-  ["M9", 865.039, 19.280],
-  ["M9", 865.039, 22.780],
-  ["M9", 865.039, 26.280],
-  ["M9", 865.039, 29.780],
-  ["M9", 856.289, 15.780],
-  ["M9", 856.289, 19.280],
-  ["M9", 856.289, 22.780],
-  ["M9", 856.289, 26.280],
-  ["M9", 856.289, 29.780],
-  ["M9", 865.039, 85.780],
-  ["M9", 865.039, 89.280],
-  ["M9", 865.039, 92.780],
-  ["M9", 865.039, 96.280],
-  ["M9", 865.039, 99.780],
-  ["M9", 856.289, 85.780],
-  ["M9", 856.289, 89.280],
-  ["M9", 856.289, 92.780],
-  ["M9", 856.289, 96.280],
-  ["M9", 856.289, 99.780],
-  ["M9", 900.039, 50.780],
-  ["M9", 900.039, 54.280],
-  ["M9", 900.039, 57.780],
-  ["M9", 900.039, 61.280],
-  ["M9", 900.039, 64.780],
-  ["M9", 891.289, 50.780],
-  ["M9", 891.289, 54.280],
-  ["M9", 891.289, 57.780],
-  ["M9", 891.289, 61.280],
-  ["M9", 891.289, 64.780],
+  ["M9", 25.533, 15.780],
+  ["M9", 25.533, 19.280],
+  ["M9", 25.533, 22.780],
+  ["M9", 25.533, 26.280],
+  ["M9", 25.533, 29.780],
+  ["M9", 16.783, 15.780],
+  ["M9", 16.783, 19.280],
+  ["M9", 16.783, 22.780],
+  ["M9", 16.783, 26.280],
+  ["M9", 16.783, 29.780],
+  ["M9", 25.533, 85.780],
+  ["M9", 25.533, 89.280],
+  ["M9", 25.533, 92.780],
+  ["M9", 25.533, 96.280],
+  ["M9", 25.533, 99.780],
+  ["M9", 16.783, 85.780],
+  ["M9", 16.783, 89.280],
+  ["M9", 16.783, 92.780],
+  ["M9", 16.783, 96.280],
+  ["M9", 16.783, 99.780],
+  ["M9", 60.533, 50.780],
+  ["M9", 60.533, 54.280],
+  ["M9", 60.533, 57.780],
+  ["M9", 60.533, 61.280],
+  ["M9", 60.533, 64.780],
+  ["M9", 51.783, 50.780],
+  ["M9", 51.783, 54.280],
+  ["M9", 51.783, 57.780],
+  ["M9", 51.783, 61.280],
+  ["M9", 51.783, 64.780],
+  ["M9", 95.533, 15.780],
+  ["M9", 95.533, 19.280],
+  ["M9", 95.533, 22.780],
+  ["M9", 95.533, 26.280],
+  ["M9", 95.533, 29.780],
+  ["M9", 86.783, 15.780],
+  ["M9", 86.783, 19.280],
+  ["M9", 86.783, 22.780],
+  ["M9", 86.783, 26.280],
+  ["M9", 86.783, 29.780],
+  ["M9", 95.533, 85.780],
+  ["M9", 95.533, 89.280],
+  ["M9", 95.533, 92.780],
+  ["M9", 95.533, 96.280],
+  ["M9", 95.533, 99.780],
+  ["M9", 86.783, 85.780],
+  ["M9", 86.783, 89.280],
+  ["M9", 86.783, 92.780],
+  ["M9", 86.783, 96.280],
+  ["M9", 86.783, 99.780],
+  ["M9", 130.533, 50.780],
+  ["M9", 130.533, 54.280],
+  ["M9", 130.533, 57.780],
+  ["M9", 130.533, 61.280],
+  ["M9", 130.533, 64.780],
+  ["M9", 121.783, 50.780],
+  ["M9", 121.783, 54.280],
+  ["M9", 121.783, 57.780],
+  ["M9", 121.783, 61.280],
+  ["M9", 121.783, 64.780],
+  ["M9", 165.533, 15.780],
+  ["M9", 165.533, 19.280],
+  ["M9", 165.533, 22.780],
+  ["M9", 165.533, 26.280],
+  ["M9", 165.533, 29.780],
+  ["M9", 156.783, 15.780],
+  ["M9", 156.783, 19.280],
+  ["M9", 156.783, 22.780],
+  ["M9", 156.783, 26.280],
+  ["M9", 156.783, 29.780],
+  ["M9", 165.533, 85.780],
+  ["M9", 165.533, 89.280],
+  ["M9", 165.533, 92.780],
+  ["M9", 165.533, 96.280],
+  ["M9", 165.533, 99.780],
+  ["M9", 156.783, 85.780],
+  ["M9", 156.783, 89.280],
+  ["M9", 156.783, 92.780],
+  ["M9", 156.783, 96.280],
+  ["M9", 156.783, 99.780],
+  ["M9", 200.533, 50.780],
+  ["M9", 200.533, 54.280],
+  ["M9", 200.533, 57.780],
+  ["M9", 200.533, 61.280],
+  ["M9", 200.533, 64.780],
+  ["M9", 191.783, 50.780],
+  ["M9", 191.783, 54.280],
+  ["M9", 191.783, 57.780],
+  ["M9", 191.783, 61.280],
+  ["M9", 191.783, 64.780],
+  ["M9", 235.533, 15.780],
+  ["M9", 235.533, 19.280],
+  ["M9", 235.533, 22.780],
+  ["M9", 235.533, 26.280],
+  ["M9", 235.533, 29.780],
+  ["M9", 226.783, 15.780],
+  ["M9", 226.783, 19.280],
+  ["M9", 226.783, 22.780],
+  ["M9", 226.783, 26.280],
+  ["M9", 226.783, 29.780],
+  ["M9", 235.533, 85.780],
+  ["M9", 235.533, 89.280],
+  ["M9", 235.533, 92.780],
+  ["M9", 235.533, 96.280],
+  ["M9", 235.533, 99.780],
+  ["M9", 226.783, 85.780],
+  ["M9", 226.783, 89.280],
+  ["M9", 226.783, 92.780],
+  ["M9", 226.783, 96.280],
+  ["M9", 226.783, 99.780],
+  ["M9", 270.533, 50.780],
+  ["M9", 270.533, 54.280],
+  ["M9", 270.533, 57.780],
+  ["M9", 270.533, 61.280],
+  ["M9", 270.533, 64.780],
+  ["M9", 261.783, 50.780],
+  ["M9", 261.783, 54.280],
+  ["M9", 261.783, 57.780],
+  ["M9", 261.783, 61.280],
+  ["M9", 261.783, 64.780],
+  ["M9", 305.533, 15.780],
+  ["M9", 305.533, 19.280],
+  ["M9", 305.533, 22.780],
+  ["M9", 305.533, 26.280],
+  ["M9", 305.533, 29.780],
+  ["M9", 296.783, 15.780],
+  ["M9", 296.783, 19.280],
+  ["M9", 296.783, 22.780],
+  ["M9", 296.783, 26.280],
+  ["M9", 296.783, 29.780],
+  ["M9", 305.533, 85.780],
+  ["M9", 305.533, 89.280],
+  ["M9", 305.533, 92.780],
+  ["M9", 305.533, 96.280],
+  ["M9", 305.533, 99.780],
+  ["M9", 296.783, 85.780],
+  ["M9", 296.783, 89.280],
+  ["M9", 296.783, 92.780],
+  ["M9", 296.783, 96.280],
+  ["M9", 296.783, 99.780],
+  ["M9", 340.533, 50.780],
+  ["M9", 340.533, 54.280],
+  ["M9", 340.533, 57.780],
+  ["M9", 340.533, 61.280],
+  ["M9", 340.533, 64.780],
+  ["M9", 331.783, 50.780],
+  ["M9", 331.783, 54.280],
+  ["M9", 331.783, 57.780],
+  ["M9", 331.783, 61.280],
+  ["M9", 331.783, 64.780],
+  ["M9", 375.533, 15.780],
+  ["M9", 375.533, 19.280],
+  ["M9", 375.533, 22.780],
+  ["M9", 375.533, 26.280],
+  ["M9", 375.533, 29.780],
+  ["M9", 366.783, 15.780],
+  ["M9", 366.783, 19.280],
+  ["M9", 366.783, 22.780],
+  ["M9", 366.783, 26.280],
+  ["M9", 366.783, 29.780],
+  ["M9", 375.533, 85.780],
+  ["M9", 375.533, 89.280],
+  ["M9", 375.533, 92.780],
+  ["M9", 375.533, 96.280],
+  ["M9", 375.533, 99.780],
+  ["M9", 366.783, 85.780],
+  ["M9", 366.783, 89.280],
+  ["M9", 366.783, 92.780],
+  ["M9", 366.783, 96.280],
+  ["M9", 366.783, 99.780],
+  ["M9", 410.533, 50.780],
+  ["M9", 410.533, 54.280],
+  ["M9", 410.533, 57.780],
+  ["M9", 410.533, 61.280],
+  ["M9", 410.533, 64.780],
+  ["M9", 401.783, 50.780],
+  ["M9", 401.783, 54.280],
+  ["M9", 401.783, 57.780],
+  ["M9", 401.783, 61.280],
+  ["M9", 401.783, 64.780],
+  ["M9", 445.533, 15.780],
+  ["M9", 445.533, 19.280],
+  ["M9", 445.533, 22.780],
+  ["M9", 445.533, 26.280],
+  ["M9", 445.533, 29.780],
+  ["M9", 436.783, 15.780],
+  ["M9", 436.783, 19.280],
+  ["M9", 436.783, 22.780],
+  ["M9", 436.783, 26.280],
+  ["M9", 436.783, 29.780],
+  ["M9", 445.533, 85.780],
+  ["M9", 445.533, 89.280],
+  ["M9", 445.533, 92.780],
+  ["M9", 445.533, 96.280],
+  ["M9", 445.533, 99.780],
+  ["M9", 436.783, 85.780],
+  ["M9", 436.783, 89.280],
+  ["M9", 436.783, 92.780],
+  ["M9", 436.783, 96.280],
+  ["M9", 436.783, 99.780],
+  ["M9", 480.533, 50.780],
+  ["M9", 480.533, 54.280],
+  ["M9", 480.533, 57.780],
+  ["M9", 480.533, 61.280],
+  ["M9", 480.533, 64.780],
+  ["M9", 471.783, 50.780],
+  ["M9", 471.783, 54.280],
+  ["M9", 471.783, 57.780],
+  ["M9", 471.783, 61.280],
+  ["M9", 471.783, 64.780],
+  ["M9", 515.533, 15.780],
+  ["M9", 515.533, 19.280],
+  ["M9", 515.533, 22.780],
+  ["M9", 515.533, 26.280],
+  ["M9", 515.533, 29.780],
+  ["M9", 506.783, 15.780],
+  ["M9", 506.783, 19.280],
+  ["M9", 506.783, 22.780],
+  ["M9", 506.783, 26.280],
+  ["M9", 506.783, 29.780],
+  ["M9", 515.533, 85.780],
+  ["M9", 515.533, 89.280],
+  ["M9", 515.533, 92.780],
+  ["M9", 515.533, 96.280],
+  ["M9", 515.533, 99.780],
+  ["M9", 506.783, 85.780],
+  ["M9", 506.783, 89.280],
+  ["M9", 506.783, 92.780],
+  ["M9", 506.783, 96.280],
+  ["M9", 506.783, 99.780],
+  ["M9", 550.533, 50.780],
+  ["M9", 550.533, 54.280],
+  ["M9", 550.533, 57.780],
+  ["M9", 550.533, 61.280],
+  ["M9", 550.533, 64.780],
+  ["M9", 541.783, 50.780],
+  ["M9", 541.783, 54.280],
+  ["M9", 541.783, 57.780],
+  ["M9", 541.783, 61.280],
+  ["M9", 541.783, 64.780],
+  ["M9", 585.533, 15.780],
+  ["M9", 585.533, 19.280],
+  ["M9", 585.533, 22.780],
+  ["M9", 585.533, 26.280],
+  ["M9", 585.533, 29.780],
+  ["M9", 576.783, 15.780],
+  ["M9", 576.783, 19.280],
+  ["M9", 576.783, 22.780],
+  ["M9", 576.783, 26.280],
+  ["M9", 576.783, 29.780],
+  ["M9", 585.533, 85.780],
+  ["M9", 585.533, 89.280],
+  ["M9", 585.533, 92.780],
+  ["M9", 585.533, 96.280],
+  ["M9", 585.533, 99.780],
+  ["M9", 576.783, 85.780],
+  ["M9", 576.783, 89.280],
+  ["M9", 576.783, 92.780],
+  ["M9", 576.783, 96.280],
+  ["M9", 576.783, 99.780],
+  ["M9", 620.533, 50.780],
+  ["M9", 620.533, 54.280],
+  ["M9", 620.533, 57.780],
+  ["M9", 620.533, 61.280],
+  ["M9", 620.533, 64.780],
+  ["M9", 611.783, 50.780],
+  ["M9", 611.783, 54.280],
+  ["M9", 611.783, 57.780],
+  ["M9", 611.783, 61.280],
+  ["M9", 611.783, 64.780],
+  ["M9", 655.533, 15.780],
+  ["M9", 655.533, 19.280],
+  ["M9", 655.533, 22.780],
+  ["M9", 655.533, 26.280],
+  ["M9", 655.533, 29.780],
+  ["M9", 646.783, 15.780],
+  ["M9", 646.783, 19.280],
+  ["M9", 646.783, 22.780],
+  ["M9", 646.783, 26.280],
+  ["M9", 646.783, 29.780],
+  ["M9", 655.533, 85.780],
+  ["M9", 655.533, 89.280],
+  ["M9", 655.533, 92.780],
+  ["M9", 655.533, 96.280],
+  ["M9", 655.533, 99.780],
+  ["M9", 646.783, 85.780],
+  ["M9", 646.783, 89.280],
+  ["M9", 646.783, 92.780],
+  ["M9", 646.783, 96.280],
+  ["M9", 646.783, 99.780],
+  ["M9", 690.533, 50.780],
+  ["M9", 690.533, 54.280],
+  ["M9", 690.533, 57.780],
+  ["M9", 690.533, 61.280],
+  ["M9", 690.533, 64.780],
+  ["M9", 681.783, 50.780],
+  ["M9", 681.783, 54.280],
+  ["M9", 681.783, 57.780],
+  ["M9", 681.783, 61.280],
+  ["M9", 681.783, 64.780],
+  ["M9", 725.533, 15.780],
+  ["M9", 725.533, 19.280],
+  ["M9", 725.533, 22.780],
+  ["M9", 725.533, 26.280],
+  ["M9", 725.533, 29.780],
+  ["M9", 716.783, 15.780],
+  ["M9", 716.783, 19.280],
+  ["M9", 716.783, 22.780],
+  ["M9", 716.783, 26.280],
+  ["M9", 716.783, 29.780],
+  ["M9", 725.533, 85.780],
+  ["M9", 725.533, 89.280],
+  ["M9", 725.533, 92.780],
+  ["M9", 725.533, 96.280],
+  ["M9", 725.533, 99.780],
+  ["M9", 716.783, 85.780],
+  ["M9", 716.783, 89.280],
+  ["M9", 716.783, 92.780],
+  ["M9", 716.783, 96.280],
+  ["M9", 716.783, 99.780],
+  ["M9", 760.533, 50.780],
+  ["M9", 760.533, 54.280],
+  ["M9", 760.533, 57.780],
+  ["M9", 760.533, 61.280],
+  ["M9", 760.533, 64.780],
+  ["M9", 751.783, 50.780],
+  ["M9", 751.783, 54.280],
+  ["M9", 751.783, 57.780],
+  ["M9", 751.783, 61.280],
+  ["M9", 751.783, 64.780],
+  ["M9", 795.533, 15.780],
+  ["M9", 795.533, 19.280],
+  ["M9", 795.533, 22.780],
+  ["M9", 795.533, 26.280],
+  ["M9", 795.533, 29.780],
+  ["M9", 786.783, 15.780],
+  ["M9", 786.783, 19.280],
+  ["M9", 786.783, 22.780],
+  ["M9", 786.783, 26.280],
+  ["M9", 786.783, 29.780],
+  ["M9", 795.533, 85.780],
+  ["M9", 795.533, 89.280],
+  ["M9", 795.533, 92.780],
+  ["M9", 795.533, 96.280],
+  ["M9", 795.533, 99.780],
+  ["M9", 786.783, 85.780],
+  ["M9", 786.783, 89.280],
+  ["M9", 786.783, 92.780],
+  ["M9", 786.783, 96.280],
+  ["M9", 786.783, 99.780],
+  ["M9", 830.533, 50.780],
+  ["M9", 830.533, 54.280],
+  ["M9", 830.533, 57.780],
+  ["M9", 830.533, 61.280],
+  ["M9", 830.533, 64.780],
+  ["M9", 821.783, 50.780],
+  ["M9", 821.783, 54.280],
+  ["M9", 821.783, 57.780],
+  ["M9", 821.783, 61.280],
+  ["M9", 821.783, 64.780],
 ]
 sources.VSS = [
-  ["M9", 20.664, 50.780],
-  ["M9", 20.664, 54.280],
-  ["M9", 20.664, 57.780],
-  ["M9", 20.664, 61.280],
-  ["M9", 20.664, 64.780],
-  ["M9", 11.914, 50.780],
-  ["M9", 11.914, 54.280],
-  ["M9", 11.914, 57.780],
-  ["M9", 11.914, 61.280],
-  ["M9", 11.914, 64.780],
-  ["M9", 55.664, 15.780],
-  ["M9", 55.664, 19.280],
-  ["M9", 55.664, 22.780],
-  ["M9", 55.664, 26.280],
-  ["M9", 55.664, 29.780],
-  ["M9", 46.914, 15.780],
-  ["M9", 46.914, 19.280],
-  ["M9", 46.914, 22.780],
-  ["M9", 46.914, 26.280],
-  ["M9", 46.914, 29.780],
-  ["M9", 55.664, 85.780],
-  ["M9", 55.664, 89.280],
-  ["M9", 55.664, 92.780],
-  ["M9", 55.664, 96.280],
-  ["M9", 55.664, 99.780],
-  ["M9", 46.914, 85.780],
-  ["M9", 46.914, 89.280],
-  ["M9", 46.914, 92.780],
-  ["M9", 46.914, 96.280],
-  ["M9", 46.914, 99.780],
-  ["M9", 90.664, 50.780],
-  ["M9", 90.664, 54.280],
-  ["M9", 90.664, 57.780],
-  ["M9", 90.664, 61.280],
-  ["M9", 90.664, 64.780],
-  ["M9", 81.914, 50.780],
-  ["M9", 81.914, 54.280],
-  ["M9", 81.914, 57.780],
-  ["M9", 81.914, 61.280],
-  ["M9", 81.914, 64.780],
-  ["M9", 125.664, 15.780],
-  ["M9", 125.664, 19.280],
-  ["M9", 125.664, 22.780],
-  ["M9", 125.664, 26.280],
-  ["M9", 125.664, 29.780],
-  ["M9", 116.914, 15.780],
-  ["M9", 116.914, 19.280],
-  ["M9", 116.914, 22.780],
-  ["M9", 116.914, 26.280],
-  ["M9", 116.914, 29.780],
-  ["M9", 125.664, 85.780],
-  ["M9", 125.664, 89.280],
-  ["M9", 125.664, 92.780],
-  ["M9", 125.664, 96.280],
-  ["M9", 125.664, 99.780],
-  ["M9", 116.914, 85.780],
-  ["M9", 116.914, 89.280],
-  ["M9", 116.914, 92.780],
-  ["M9", 116.914, 96.280],
-  ["M9", 116.914, 99.780],
-  ["M9", 160.664, 50.780],
-  ["M9", 160.664, 54.280],
-  ["M9", 160.664, 57.780],
-  ["M9", 160.664, 61.280],
-  ["M9", 160.664, 64.780],
-  ["M9", 151.914, 50.780],
-  ["M9", 151.914, 54.280],
-  ["M9", 151.914, 57.780],
-  ["M9", 151.914, 61.280],
-  ["M9", 151.914, 64.780],
-  ["M9", 195.664, 15.780],
-  ["M9", 195.664, 19.280],
-  ["M9", 195.664, 22.780],
-  ["M9", 195.664, 26.280],
-  ["M9", 195.664, 29.780],
-  ["M9", 186.914, 15.780],
-  ["M9", 186.914, 19.280],
-  ["M9", 186.914, 22.780],
-  ["M9", 186.914, 26.280],
-  ["M9", 186.914, 29.780],
-  ["M9", 195.664, 85.780],
-  ["M9", 195.664, 89.280],
-  ["M9", 195.664, 92.780],
-  ["M9", 195.664, 96.280],
-  ["M9", 195.664, 99.780],
-  ["M9", 186.914, 85.780],
-  ["M9", 186.914, 89.280],
-  ["M9", 186.914, 92.780],
-  ["M9", 186.914, 96.280],
-  ["M9", 186.914, 99.780],
-  ["M9", 230.664, 50.780],
-  ["M9", 230.664, 54.280],
-  ["M9", 230.664, 57.780],
-  ["M9", 230.664, 61.280],
-  ["M9", 230.664, 64.780],
-  ["M9", 221.914, 50.780],
-  ["M9", 221.914, 54.280],
-  ["M9", 221.914, 57.780],
-  ["M9", 221.914, 61.280],
-  ["M9", 221.914, 64.780],
-  ["M9", 265.664, 15.780],
-  ["M9", 265.664, 19.280],
-  ["M9", 265.664, 22.780],
-  ["M9", 265.664, 26.280],
-  ["M9", 265.664, 29.780],
-  ["M9", 256.914, 15.780],
-  ["M9", 256.914, 19.280],
-  ["M9", 256.914, 22.780],
-  ["M9", 256.914, 26.280],
-  ["M9", 256.914, 29.780],
-  ["M9", 265.664, 85.780],
-  ["M9", 265.664, 89.280],
-  ["M9", 265.664, 92.780],
-  ["M9", 265.664, 96.280],
-  ["M9", 265.664, 99.780],
-  ["M9", 256.914, 85.780],
-  ["M9", 256.914, 89.280],
-  ["M9", 256.914, 92.780],
-  ["M9", 256.914, 96.280],
-  ["M9", 256.914, 99.780],
-  ["M9", 300.664, 50.780],
-  ["M9", 300.664, 54.280],
-  ["M9", 300.664, 57.780],
-  ["M9", 300.664, 61.280],
-  ["M9", 300.664, 64.780],
-  ["M9", 291.914, 50.780],
-  ["M9", 291.914, 54.280],
-  ["M9", 291.914, 57.780],
-  ["M9", 291.914, 61.280],
-  ["M9", 291.914, 64.780],
-  ["M9", 335.664, 15.780],
-  ["M9", 335.664, 19.280],
-  ["M9", 335.664, 22.780],
-  ["M9", 335.664, 26.280],
-  ["M9", 335.664, 29.780],
-  ["M9", 326.914, 15.780],
-  ["M9", 326.914, 19.280],
-  ["M9", 326.914, 22.780],
-  ["M9", 326.914, 26.280],
-  ["M9", 326.914, 29.780],
-  ["M9", 335.664, 85.780],
-  ["M9", 335.664, 89.280],
-  ["M9", 335.664, 92.780],
-  ["M9", 335.664, 96.280],
-  ["M9", 335.664, 99.780],
-  ["M9", 326.914, 85.780],
-  ["M9", 326.914, 89.280],
-  ["M9", 326.914, 92.780],
-  ["M9", 326.914, 96.280],
-  ["M9", 326.914, 99.780],
-  ["M9", 370.664, 50.780],
-  ["M9", 370.664, 54.280],
-  ["M9", 370.664, 57.780],
-  ["M9", 370.664, 61.280],
-  ["M9", 370.664, 64.780],
-  ["M9", 361.914, 50.780],
-  ["M9", 361.914, 54.280],
-  ["M9", 361.914, 57.780],
-  ["M9", 361.914, 61.280],
-  ["M9", 361.914, 64.780],
-  ["M9", 405.664, 15.780],
-  ["M9", 405.664, 19.280],
-  ["M9", 405.664, 22.780],
-  ["M9", 405.664, 26.280],
-  ["M9", 405.664, 29.780],
-  ["M9", 396.914, 15.780],
-  ["M9", 396.914, 19.280],
-  ["M9", 396.914, 22.780],
-  ["M9", 396.914, 26.280],
-  ["M9", 396.914, 29.780],
-  ["M9", 405.664, 85.780],
-  ["M9", 405.664, 89.280],
-  ["M9", 405.664, 92.780],
-  ["M9", 405.664, 96.280],
-  ["M9", 405.664, 99.780],
-  ["M9", 396.914, 85.780],
-  ["M9", 396.914, 89.280],
-  ["M9", 396.914, 92.780],
-  ["M9", 396.914, 96.280],
-  ["M9", 396.914, 99.780],
-  ["M9", 440.664, 50.780],
-  ["M9", 440.664, 54.280],
-  ["M9", 440.664, 57.780],
-  ["M9", 440.664, 61.280],
-  ["M9", 440.664, 64.780],
-  ["M9", 431.914, 50.780],
-  ["M9", 431.914, 54.280],
-  ["M9", 431.914, 57.780],
-  ["M9", 431.914, 61.280],
-  ["M9", 431.914, 64.780],
-  ["M9", 475.664, 15.780],
-  ["M9", 475.664, 19.280],
-  ["M9", 475.664, 22.780],
-  ["M9", 475.664, 26.280],
-  ["M9", 475.664, 29.780],
-  ["M9", 466.914, 15.780],
-  ["M9", 466.914, 19.280],
-  ["M9", 466.914, 22.780],
-  ["M9", 466.914, 26.280],
-  ["M9", 466.914, 29.780],
-  ["M9", 475.664, 85.780],
-  ["M9", 475.664, 89.280],
-  ["M9", 475.664, 92.780],
-  ["M9", 475.664, 96.280],
-  ["M9", 475.664, 99.780],
-  ["M9", 466.914, 85.780],
-  ["M9", 466.914, 89.280],
-  ["M9", 466.914, 92.780],
-  ["M9", 466.914, 96.280],
-  ["M9", 466.914, 99.780],
-  ["M9", 510.664, 50.780],
-  ["M9", 510.664, 54.280],
-  ["M9", 510.664, 57.780],
-  ["M9", 510.664, 61.280],
-  ["M9", 510.664, 64.780],
-  ["M9", 501.914, 50.780],
-  ["M9", 501.914, 54.280],
-  ["M9", 501.914, 57.780],
-  ["M9", 501.914, 61.280],
-  ["M9", 501.914, 64.780],
-  ["M9", 545.664, 15.780],
-  ["M9", 545.664, 19.280],
-  ["M9", 545.664, 22.780],
-  ["M9", 545.664, 26.280],
-  ["M9", 545.664, 29.780],
-  ["M9", 536.914, 15.780],
-  ["M9", 536.914, 19.280],
-  ["M9", 536.914, 22.780],
-  ["M9", 536.914, 26.280],
-  ["M9", 536.914, 29.780],
-  ["M9", 545.664, 85.780],
-  ["M9", 545.664, 89.280],
-  ["M9", 545.664, 92.780],
-  ["M9", 545.664, 96.280],
-  ["M9", 545.664, 99.780],
-  ["M9", 536.914, 85.780],
-  ["M9", 536.914, 89.280],
-  ["M9", 536.914, 92.780],
-  ["M9", 536.914, 96.280],
-  ["M9", 536.914, 99.780],
-  ["M9", 580.664, 50.780],
-  ["M9", 580.664, 54.280],
-  ["M9", 580.664, 57.780],
-  ["M9", 580.664, 61.280],
-  ["M9", 580.664, 64.780],
-  ["M9", 571.914, 50.780],
-  ["M9", 571.914, 54.280],
-  ["M9", 571.914, 57.780],
-  ["M9", 571.914, 61.280],
-  ["M9", 571.914, 64.780],
-  ["M9", 615.664, 15.780],
-  ["M9", 615.664, 19.280],
-  ["M9", 615.664, 22.780],
-  ["M9", 615.664, 26.280],
-  ["M9", 615.664, 29.780],
-  ["M9", 606.914, 15.780],
-  ["M9", 606.914, 19.280],
-  ["M9", 606.914, 22.780],
-  ["M9", 606.914, 26.280],
-  ["M9", 606.914, 29.780],
-  ["M9", 615.664, 85.780],
-  ["M9", 615.664, 89.280],
-  ["M9", 615.664, 92.780],
-  ["M9", 615.664, 96.280],
-  ["M9", 615.664, 99.780],
-  ["M9", 606.914, 85.780],
-  ["M9", 606.914, 89.280],
-  ["M9", 606.914, 92.780],
-  ["M9", 606.914, 96.280],
-  ["M9", 606.914, 99.780],
-  ["M9", 650.664, 50.780],
-  ["M9", 650.664, 54.280],
-  ["M9", 650.664, 57.780],
-  ["M9", 650.664, 61.280],
-  ["M9", 650.664, 64.780],
-  ["M9", 641.914, 50.780],
-  ["M9", 641.914, 54.280],
-  ["M9", 641.914, 57.780],
-  ["M9", 641.914, 61.280],
-  ["M9", 641.914, 64.780],
-  ["M9", 685.664, 15.780],
-  ["M9", 685.664, 19.280],
-  ["M9", 685.664, 22.780],
-  ["M9", 685.664, 26.280],
-  ["M9", 685.664, 29.780],
-  ["M9", 676.914, 15.780],
-  ["M9", 676.914, 19.280],
-  ["M9", 676.914, 22.780],
-  ["M9", 676.914, 26.280],
-  ["M9", 676.914, 29.780],
-  ["M9", 685.664, 85.780],
-  ["M9", 685.664, 89.280],
-  ["M9", 685.664, 92.780],
-  ["M9", 685.664, 96.280],
-  ["M9", 685.664, 99.780],
-  ["M9", 676.914, 85.780],
-  ["M9", 676.914, 89.280],
-  ["M9", 676.914, 92.780],
-  ["M9", 676.914, 96.280],
-  ["M9", 676.914, 99.780],
-  ["M9", 720.664, 50.780],
-  ["M9", 720.664, 54.280],
-  ["M9", 720.664, 57.780],
-  ["M9", 720.664, 61.280],
-  ["M9", 720.664, 64.780],
-  ["M9", 711.914, 50.780],
-  ["M9", 711.914, 54.280],
-  ["M9", 711.914, 57.780],
-  ["M9", 711.914, 61.280],
-  ["M9", 711.914, 64.780],
-  ["M9", 755.664, 15.780],
-  ["M9", 755.664, 19.280],
-  ["M9", 755.664, 22.780],
-  ["M9", 755.664, 26.280],
-  ["M9", 755.664, 29.780],
-  ["M9", 746.914, 15.780],
-  ["M9", 746.914, 19.280],
-  ["M9", 746.914, 22.780],
-  ["M9", 746.914, 26.280],
-  ["M9", 746.914, 29.780],
-  ["M9", 755.664, 85.780],
-  ["M9", 755.664, 89.280],
-  ["M9", 755.664, 92.780],
-  ["M9", 755.664, 96.280],
-  ["M9", 755.664, 99.780],
-  ["M9", 746.914, 85.780],
-  ["M9", 746.914, 89.280],
-  ["M9", 746.914, 92.780],
-  ["M9", 746.914, 96.280],
-  ["M9", 746.914, 99.780],
-  ["M9", 790.664, 50.780],
-  ["M9", 790.664, 54.280],
-  ["M9", 790.664, 57.780],
-  ["M9", 790.664, 61.280],
-  ["M9", 790.664, 64.780],
-  ["M9", 781.914, 50.780],
-  ["M9", 781.914, 54.280],
-  ["M9", 781.914, 57.780],
-  ["M9", 781.914, 61.280],
-  ["M9", 781.914, 64.780],
-  ["M9", 825.664, 15.780],
-  ["M9", 825.664, 19.280],
-  ["M9", 825.664, 22.780],
-  ["M9", 825.664, 26.280],
-  ["M9", 825.664, 29.780],
-  ["M9", 816.914, 15.780],
-  ["M9", 816.914, 19.280],
-  ["M9", 816.914, 22.780],
-  ["M9", 816.914, 26.280],
-  ["M9", 816.914, 29.780],
-  ["M9", 825.664, 85.780],
-  ["M9", 825.664, 89.280],
-  ["M9", 825.664, 92.780],
-  ["M9", 825.664, 96.280],
-  ["M9", 825.664, 99.780],
-  ["M9", 816.914, 85.780],
-  ["M9", 816.914, 89.280],
-  ["M9", 816.914, 92.780],
-  ["M9", 816.914, 96.280],
-  ["M9", 816.914, 99.780],
-  ["M9", 860.664, 50.780],
-  ["M9", 860.664, 54.280],
-  ["M9", 860.664, 57.780],
-  ["M9", 860.664, 61.280],
-  ["M9", 860.664, 64.780],
-  ["M9", 851.914, 50.780],
-  ["M9", 851.914, 54.280],
-  ["M9", 851.914, 57.780],
-  ["M9", 851.914, 61.280],
-  ["M9", 851.914, 64.780],
-  ["M9", 895.664, 15.780],
-  ["M9", 895.664, 19.280],
-  ["M9", 895.664, 22.780],
-  ["M9", 895.664, 26.280],
-  ["M9", 895.664, 29.780],
-  ["M9", 886.914, 15.780],
-  ["M9", 886.914, 19.280],
-  ["M9", 886.914, 22.780],
-  ["M9", 886.914, 26.280],
-  ["M9", 886.914, 29.780],
-  ["M9", 895.664, 85.780],
-  ["M9", 895.664, 89.280],
-  ["M9", 895.664, 92.780],
-  ["M9", 895.664, 96.280],
-  ["M9", 895.664, 99.780],
-  ["M9", 886.914, 85.780],
-  ["M9", 886.914, 89.280],
-  ["M9", 886.914, 92.780],
-  ["M9", 886.914, 96.280],
-  ["M9", 886.914, 99.780],
+  ["M9", 21.158, 50.780],
+  ["M9", 21.158, 54.280],
+  ["M9", 21.158, 57.780],
+  ["M9", 21.158, 61.280],
+  ["M9", 21.158, 64.780],
+  ["M9", 12.408, 50.780],
+  ["M9", 12.408, 54.280],
+  ["M9", 12.408, 57.780],
+  ["M9", 12.408, 61.280],
+  ["M9", 12.408, 64.780],
+  ["M9", 56.158, 15.780],
+  ["M9", 56.158, 19.280],
+  ["M9", 56.158, 22.780],
+  ["M9", 56.158, 26.280],
+  ["M9", 56.158, 29.780],
+  ["M9", 47.408, 15.780],
+  ["M9", 47.408, 19.280],
+  ["M9", 47.408, 22.780],
+  ["M9", 47.408, 26.280],
+  ["M9", 47.408, 29.780],
+  ["M9", 56.158, 85.780],
+  ["M9", 56.158, 89.280],
+  ["M9", 56.158, 92.780],
+  ["M9", 56.158, 96.280],
+  ["M9", 56.158, 99.780],
+  ["M9", 47.408, 85.780],
+  ["M9", 47.408, 89.280],
+  ["M9", 47.408, 92.780],
+  ["M9", 47.408, 96.280],
+  ["M9", 47.408, 99.780],
+  ["M9", 91.158, 50.780],
+  ["M9", 91.158, 54.280],
+  ["M9", 91.158, 57.780],
+  ["M9", 91.158, 61.280],
+  ["M9", 91.158, 64.780],
+  ["M9", 82.408, 50.780],
+  ["M9", 82.408, 54.280],
+  ["M9", 82.408, 57.780],
+  ["M9", 82.408, 61.280],
+  ["M9", 82.408, 64.780],
+  ["M9", 126.158, 15.780],
+  ["M9", 126.158, 19.280],
+  ["M9", 126.158, 22.780],
+  ["M9", 126.158, 26.280],
+  ["M9", 126.158, 29.780],
+  ["M9", 117.408, 15.780],
+  ["M9", 117.408, 19.280],
+  ["M9", 117.408, 22.780],
+  ["M9", 117.408, 26.280],
+  ["M9", 117.408, 29.780],
+  ["M9", 126.158, 85.780],
+  ["M9", 126.158, 89.280],
+  ["M9", 126.158, 92.780],
+  ["M9", 126.158, 96.280],
+  ["M9", 126.158, 99.780],
+  ["M9", 117.408, 85.780],
+  ["M9", 117.408, 89.280],
+  ["M9", 117.408, 92.780],
+  ["M9", 117.408, 96.280],
+  ["M9", 117.408, 99.780],
+  ["M9", 161.158, 50.780],
+  ["M9", 161.158, 54.280],
+  ["M9", 161.158, 57.780],
+  ["M9", 161.158, 61.280],
+  ["M9", 161.158, 64.780],
+  ["M9", 152.408, 50.780],
+  ["M9", 152.408, 54.280],
+  ["M9", 152.408, 57.780],
+  ["M9", 152.408, 61.280],
+  ["M9", 152.408, 64.780],
+  ["M9", 196.158, 15.780],
+  ["M9", 196.158, 19.280],
+  ["M9", 196.158, 22.780],
+  ["M9", 196.158, 26.280],
+  ["M9", 196.158, 29.780],
+  ["M9", 187.408, 15.780],
+  ["M9", 187.408, 19.280],
+  ["M9", 187.408, 22.780],
+  ["M9", 187.408, 26.280],
+  ["M9", 187.408, 29.780],
+  ["M9", 196.158, 85.780],
+  ["M9", 196.158, 89.280],
+  ["M9", 196.158, 92.780],
+  ["M9", 196.158, 96.280],
+  ["M9", 196.158, 99.780],
+  ["M9", 187.408, 85.780],
+  ["M9", 187.408, 89.280],
+  ["M9", 187.408, 92.780],
+  ["M9", 187.408, 96.280],
+  ["M9", 187.408, 99.780],
+  ["M9", 231.158, 50.780],
+  ["M9", 231.158, 54.280],
+  ["M9", 231.158, 57.780],
+  ["M9", 231.158, 61.280],
+  ["M9", 231.158, 64.780],
+  ["M9", 222.408, 50.780],
+  ["M9", 222.408, 54.280],
+  ["M9", 222.408, 57.780],
+  ["M9", 222.408, 61.280],
+  ["M9", 222.408, 64.780],
+  ["M9", 266.158, 15.780],
+  ["M9", 266.158, 19.280],
+  ["M9", 266.158, 22.780],
+  ["M9", 266.158, 26.280],
+  ["M9", 266.158, 29.780],
+  ["M9", 257.408, 15.780],
+  ["M9", 257.408, 19.280],
+  ["M9", 257.408, 22.780],
+  ["M9", 257.408, 26.280],
+  ["M9", 257.408, 29.780],
+  ["M9", 266.158, 85.780],
+  ["M9", 266.158, 89.280],
+  ["M9", 266.158, 92.780],
+  ["M9", 266.158, 96.280],
+  ["M9", 266.158, 99.780],
+  ["M9", 257.408, 85.780],
+  ["M9", 257.408, 89.280],
+  ["M9", 257.408, 92.780],
+  ["M9", 257.408, 96.280],
+  ["M9", 257.408, 99.780],
+  ["M9", 301.158, 50.780],
+  ["M9", 301.158, 54.280],
+  ["M9", 301.158, 57.780],
+  ["M9", 301.158, 61.280],
+  ["M9", 301.158, 64.780],
+  ["M9", 292.408, 50.780],
+  ["M9", 292.408, 54.280],
+  ["M9", 292.408, 57.780],
+  ["M9", 292.408, 61.280],
+  ["M9", 292.408, 64.780],
+  ["M9", 336.158, 15.780],
+  ["M9", 336.158, 19.280],
+  ["M9", 336.158, 22.780],
+  ["M9", 336.158, 26.280],
+  ["M9", 336.158, 29.780],
+  ["M9", 327.408, 15.780],
+  ["M9", 327.408, 19.280],
+  ["M9", 327.408, 22.780],
+  ["M9", 327.408, 26.280],
+  ["M9", 327.408, 29.780],
+  ["M9", 336.158, 85.780],
+  ["M9", 336.158, 89.280],
+  ["M9", 336.158, 92.780],
+  ["M9", 336.158, 96.280],
+  ["M9", 336.158, 99.780],
+  ["M9", 327.408, 85.780],
+  ["M9", 327.408, 89.280],
+  ["M9", 327.408, 92.780],
+  ["M9", 327.408, 96.280],
+  ["M9", 327.408, 99.780],
+  ["M9", 371.158, 50.780],
+  ["M9", 371.158, 54.280],
+  ["M9", 371.158, 57.780],
+  ["M9", 371.158, 61.280],
+  ["M9", 371.158, 64.780],
+  ["M9", 362.408, 50.780],
+  ["M9", 362.408, 54.280],
+  ["M9", 362.408, 57.780],
+  ["M9", 362.408, 61.280],
+  ["M9", 362.408, 64.780],
+  ["M9", 406.158, 15.780],
+  ["M9", 406.158, 19.280],
+  ["M9", 406.158, 22.780],
+  ["M9", 406.158, 26.280],
+  ["M9", 406.158, 29.780],
+  ["M9", 397.408, 15.780],
+  ["M9", 397.408, 19.280],
+  ["M9", 397.408, 22.780],
+  ["M9", 397.408, 26.280],
+  ["M9", 397.408, 29.780],
+  ["M9", 406.158, 85.780],
+  ["M9", 406.158, 89.280],
+  ["M9", 406.158, 92.780],
+  ["M9", 406.158, 96.280],
+  ["M9", 406.158, 99.780],
+  ["M9", 397.408, 85.780],
+  ["M9", 397.408, 89.280],
+  ["M9", 397.408, 92.780],
+  ["M9", 397.408, 96.280],
+  ["M9", 397.408, 99.780],
+  ["M9", 441.158, 50.780],
+  ["M9", 441.158, 54.280],
+  ["M9", 441.158, 57.780],
+  ["M9", 441.158, 61.280],
+  ["M9", 441.158, 64.780],
+  ["M9", 432.408, 50.780],
+  ["M9", 432.408, 54.280],
+  ["M9", 432.408, 57.780],
+  ["M9", 432.408, 61.280],
+  ["M9", 432.408, 64.780],
+  ["M9", 476.158, 15.780],
+  ["M9", 476.158, 19.280],
+  ["M9", 476.158, 22.780],
+  ["M9", 476.158, 26.280],
+  ["M9", 476.158, 29.780],
+  ["M9", 467.408, 15.780],
+  ["M9", 467.408, 19.280],
+  ["M9", 467.408, 22.780],
+  ["M9", 467.408, 26.280],
+  ["M9", 467.408, 29.780],
+  ["M9", 476.158, 85.780],
+  ["M9", 476.158, 89.280],
+  ["M9", 476.158, 92.780],
+  ["M9", 476.158, 96.280],
+  ["M9", 476.158, 99.780],
+  ["M9", 467.408, 85.780],
+  ["M9", 467.408, 89.280],
+  ["M9", 467.408, 92.780],
+  ["M9", 467.408, 96.280],
+  ["M9", 467.408, 99.780],
+  ["M9", 511.158, 50.780],
+  ["M9", 511.158, 54.280],
+  ["M9", 511.158, 57.780],
+  ["M9", 511.158, 61.280],
+  ["M9", 511.158, 64.780],
+  ["M9", 502.408, 50.780],
+  ["M9", 502.408, 54.280],
+  ["M9", 502.408, 57.780],
+  ["M9", 502.408, 61.280],
+  ["M9", 502.408, 64.780],
+  ["M9", 546.158, 15.780],
+  ["M9", 546.158, 19.280],
+  ["M9", 546.158, 22.780],
+  ["M9", 546.158, 26.280],
+  ["M9", 546.158, 29.780],
+  ["M9", 537.408, 15.780],
+  ["M9", 537.408, 19.280],
+  ["M9", 537.408, 22.780],
+  ["M9", 537.408, 26.280],
+  ["M9", 537.408, 29.780],
+  ["M9", 546.158, 85.780],
+  ["M9", 546.158, 89.280],
+  ["M9", 546.158, 92.780],
+  ["M9", 546.158, 96.280],
+  ["M9", 546.158, 99.780],
+  ["M9", 537.408, 85.780],
+  ["M9", 537.408, 89.280],
+  ["M9", 537.408, 92.780],
+  ["M9", 537.408, 96.280],
+  ["M9", 537.408, 99.780],
+  ["M9", 581.158, 50.780],
+  ["M9", 581.158, 54.280],
+  ["M9", 581.158, 57.780],
+  ["M9", 581.158, 61.280],
+  ["M9", 581.158, 64.780],
+  ["M9", 572.408, 50.780],
+  ["M9", 572.408, 54.280],
+  ["M9", 572.408, 57.780],
+  ["M9", 572.408, 61.280],
+  ["M9", 572.408, 64.780],
+  ["M9", 616.158, 15.780],
+  ["M9", 616.158, 19.280],
+  ["M9", 616.158, 22.780],
+  ["M9", 616.158, 26.280],
+  ["M9", 616.158, 29.780],
+  ["M9", 607.408, 15.780],
+  ["M9", 607.408, 19.280],
+  ["M9", 607.408, 22.780],
+  ["M9", 607.408, 26.280],
+  ["M9", 607.408, 29.780],
+  ["M9", 616.158, 85.780],
+  ["M9", 616.158, 89.280],
+  ["M9", 616.158, 92.780],
+  ["M9", 616.158, 96.280],
+  ["M9", 616.158, 99.780],
+  ["M9", 607.408, 85.780],
+  ["M9", 607.408, 89.280],
+  ["M9", 607.408, 92.780],
+  ["M9", 607.408, 96.280],
+  ["M9", 607.408, 99.780],
+  ["M9", 651.158, 50.780],
+  ["M9", 651.158, 54.280],
+  ["M9", 651.158, 57.780],
+  ["M9", 651.158, 61.280],
+  ["M9", 651.158, 64.780],
+  ["M9", 642.408, 50.780],
+  ["M9", 642.408, 54.280],
+  ["M9", 642.408, 57.780],
+  ["M9", 642.408, 61.280],
+  ["M9", 642.408, 64.780],
+  ["M9", 686.158, 15.780],
+  ["M9", 686.158, 19.280],
+  ["M9", 686.158, 22.780],
+  ["M9", 686.158, 26.280],
+  ["M9", 686.158, 29.780],
+  ["M9", 677.408, 15.780],
+  ["M9", 677.408, 19.280],
+  ["M9", 677.408, 22.780],
+  ["M9", 677.408, 26.280],
+  ["M9", 677.408, 29.780],
+  ["M9", 686.158, 85.780],
+  ["M9", 686.158, 89.280],
+  ["M9", 686.158, 92.780],
+  ["M9", 686.158, 96.280],
+  ["M9", 686.158, 99.780],
+  ["M9", 677.408, 85.780],
+  ["M9", 677.408, 89.280],
+  ["M9", 677.408, 92.780],
+  ["M9", 677.408, 96.280],
+  ["M9", 677.408, 99.780],
+  ["M9", 721.158, 50.780],
+  ["M9", 721.158, 54.280],
+  ["M9", 721.158, 57.780],
+  ["M9", 721.158, 61.280],
+  ["M9", 721.158, 64.780],
+  ["M9", 712.408, 50.780],
+  ["M9", 712.408, 54.280],
+  ["M9", 712.408, 57.780],
+  ["M9", 712.408, 61.280],
+  ["M9", 712.408, 64.780],
+  ["M9", 756.158, 15.780],
+  ["M9", 756.158, 19.280],
+  ["M9", 756.158, 22.780],
+  ["M9", 756.158, 26.280],
+  ["M9", 756.158, 29.780],
+  ["M9", 747.408, 15.780],
+  ["M9", 747.408, 19.280],
+  ["M9", 747.408, 22.780],
+  ["M9", 747.408, 26.280],
+  ["M9", 747.408, 29.780],
+  ["M9", 756.158, 85.780],
+  ["M9", 756.158, 89.280],
+  ["M9", 756.158, 92.780],
+  ["M9", 756.158, 96.280],
+  ["M9", 756.158, 99.780],
+  ["M9", 747.408, 85.780],
+  ["M9", 747.408, 89.280],
+  ["M9", 747.408, 92.780],
+  ["M9", 747.408, 96.280],
+  ["M9", 747.408, 99.780],
+  ["M9", 791.158, 50.780],
+  ["M9", 791.158, 54.280],
+  ["M9", 791.158, 57.780],
+  ["M9", 791.158, 61.280],
+  ["M9", 791.158, 64.780],
+  ["M9", 782.408, 50.780],
+  ["M9", 782.408, 54.280],
+  ["M9", 782.408, 57.780],
+  ["M9", 782.408, 61.280],
+  ["M9", 782.408, 64.780],
+  ["M9", 826.158, 15.780],
+  ["M9", 826.158, 19.280],
+  ["M9", 826.158, 22.780],
+  ["M9", 826.158, 26.280],
+  ["M9", 826.158, 29.780],
+  ["M9", 817.408, 15.780],
+  ["M9", 817.408, 19.280],
+  ["M9", 817.408, 22.780],
+  ["M9", 817.408, 26.280],
+  ["M9", 817.408, 29.780],
+  ["M9", 826.158, 85.780],
+  ["M9", 826.158, 89.280],
+  ["M9", 826.158, 92.780],
+  ["M9", 826.158, 96.280],
+  ["M9", 826.158, 99.780],
+  ["M9", 817.408, 85.780],
+  ["M9", 817.408, 89.280],
+  ["M9", 817.408, 92.780],
+  ["M9", 817.408, 96.280],
+  ["M9", 817.408, 99.780],
 ]
