@@ -89,3 +89,31 @@ wires, so moving the tile's control pins off the clock pin's height is
 taken as the fix. It is to be judged on the clock tree check of the next
 layout, global route and routed.
 
+4. ECO Rounds and Final Layout
+==============================
+
+The three ECO rounds changed few cells and added no clock cell. The shift
+round took up the one remaining marker's net (``net3697``), removed its
+wires and routed the 32 nets left without wires to no violation.
+
+=============== ======= ============= ============ ============ ==========
+Round           Mode    Cells changed Nets routed  Hold before  Violations
+                                      again                     after
+=============== ======= ============= ============ ============ ==========
+5_3_eco_func    func    10            20           +4.0 ps      1
+5_3_eco         shift   7             12           -51.9 ps     0
+5_4_eco         func    5             10           +5.7 ps      0
+=============== ======= ============= ============ ============ ==========
+
+The flow's final timing reads setup +123.2 ps at SS and hold +6.5 ps at FF
+in func, and setup +768.7 ps at SS and hold +6.5 ps at FF in shift. The
+clock tree check on the final database passed with the same pin spread as
+before the ECO rounds (19.8 ps at SS, 16.9 ps at FF) and the control region
++1.9 ps (SS) and +0.6 ps (FF) from the tiles' registers.
+
+The first sign-off run stopped its IR check with an error, because the bump
+feed points in the sign-off configuration were still those of the 911.952 um
+strip (a point at x = 865.039 um lies on no wire). ``make top-bumps`` wrote
+them again for the new outline (24 x 3 bumps, 360 points a rail), and the
+run was started again.
+
