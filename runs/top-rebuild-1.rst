@@ -117,3 +117,57 @@ strip (a point at x = 865.039 um lies on no wire). ``make top-bumps`` wrote
 them again for the new outline (24 x 3 bumps, 360 points a rail), and the
 run was started again.
 
+5. Sign-off
+===========
+
+The second run, ``signoff run signoff/whitby_top.toml --record``
+(record-tile-2's counterpart at the top, record-top-2, at commit
+``99944c0``), passed every check that it ran and wrote the top's new
+figures to ``runs/signoff.csv``, since the recorded ones were release 1.0's:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  power        4 of 4 items passed
+         note: each whitby_tile counts with the 7.524 mW of its own run
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 360 points of power.sources; ...
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 204 of the die's 1020 windows; --seed draws others
+   PASS  goals        3 of 3 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS whitby_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures against release 1.0 (release-1) are below.
+
+============================== ====================== ======================
+Figure                         release-1              record-top-2
+============================== ====================== ======================
+power at TT, workload          183.28 mW              124.77 mW
+tiles (16 x own run)           179.70 mW              120.38 mW
+top's own cells                3.58 mW                4.38 mW
+setup, SS (func)               +111.82 ps             +123.23 ps
+hold, FF (both modes)          +5.61 ps               +6.52 ps
+hold, SS (both modes)          +32.11 ps              +31.14 ps
+static IR drop (worst rail)    1.38%                  1.31%
+die area                       105,385 um2            97,410 um2
+top's cell area                1,946.0 um2            2,058.8 um2
+placed cells (top's own)       13,261                 14,791
+wire length                    79,719 um              77,973 um
+============================== ====================== ======================
+
+The slice meets the specification's goal of at most 156 mW at 124.77 mW.
+The top's own cells draw 0.80 mW more than in release 1.0. The tally's
+breakdown puts it in the hold buffers (4,412 against 2,891, 0.90 against
+0.34 mW) and the port buffers (1.06 against 0.82 mW), and the cause of the
+extra hold repair was not traced in this run.
+
+6. Not Run
+==========
+
+The run with the record compared, the project's checks on this layout
+(scan shift of the top, flat timing, the model timing check with the new
+views, the tallies, Vt and leakage of the top) and the release run from a
+clean checkout were not run. The top's Liberty models of this layout were
+still being measured when the run ended.
+
