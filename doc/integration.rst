@@ -330,8 +330,11 @@ total                       11.231           7.524
 The tile's power follows its activity. The workload keeps every FIFO ahead
 of its vectors and sends random data in cycles without a word, and a layer
 stream with fewer valid vectors or more codebook swaps moves these figures.
-The top's layout around the rebuilt tile has not yet been signed off, so the
-slice's figure of section 2.1 (183.3 mW) is still release 1.0's.
+The top's layout around the rebuilt tile was signed off at 124.77 mW for
+the slice, 16 tiles at 7.524 mW and 4.38 mW in the top's own cells
+(record-top-2), against 183.28 mW in release 1.0 (section 2.1). The rest of
+these notes gives release 1.0's layout (release-1) until release 1.1 is
+made.
 
 5. Clocks
 =========

@@ -120,10 +120,10 @@ run was started again.
 5. Sign-off
 ===========
 
-The second run, ``signoff run signoff/whitby_top.toml --record``
-(record-tile-2's counterpart at the top, record-top-2, at commit
-``99944c0``), passed every check that it ran and wrote the top's new
-figures to ``runs/signoff.csv``, since the recorded ones were release 1.0's:
+The second run (record-top-2, ``signoff run signoff/whitby_top.toml
+--record`` at commit ``99944c0``) passed every check that it ran and wrote
+the top's new figures to ``runs/signoff.csv``, since the recorded ones were
+release 1.0's:
 
 .. code-block:: text
 
