@@ -162,10 +162,14 @@ breakdown puts it in the hold buffers (4,412 against 2,891, 0.90 against
 0.34 mW) and the port buffers (1.06 against 0.82 mW), and the cause of the
 extra hold repair was not traced in this run.
 
+A third run at commit ``a3f138f`` (signoff-top-11), with the new record
+compared, gave SIGNOFF PASS whitby_top with every check, 30 passed, and the
+same figures.
+
 6. Not Run
 ==========
 
-The run with the record compared, the project's checks on this layout
+The project's checks on this layout
 (scan shift of the top, flat timing, the model timing check with the new
 views, the tallies, Vt and leakage of the top) and the release run from a
 clean checkout were not run. The top's Liberty models of this layout were
