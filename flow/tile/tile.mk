@@ -332,3 +332,22 @@ tile-gds: $(TILE_BUILD)/$(TILE).gds
 tile-abstract: $(TILE_VIEWS)
 tile-picture: runs/$(TILE)_placed.png runs/$(TILE)_routed.png
 ci-tile: $(TILE_BUILD)/ci_func.ok $(TILE_BUILD)/ci_shift.ok
+
+# ---------------------------------------------------------------- repeaters
+# Repeaters of a stage's database traced to their drivers and sinks, by the
+# driver's register group, with the stage that inserted each. Power figures
+# come from sign-off's instance table when it is given, for the final layout.
+REPEATERS_DB     ?= $(TILE_FINAL)
+REPEATERS_POWER  ?=
+REPEATERS_STAGES ?= $(foreach stage,3_3_place 4_1_cts 5_1_grt 5_3_eco 5_4_vt 6_final,\
+                      $(dir $(REPEATERS_DB))$(stage).odb)
+REPEATERS_OUT    ?= $(TILE_REPORTS)/repeaters_$(notdir $(basename $(REPEATERS_DB)))
+
+.PHONY: tile-repeaters
+tile-repeaters:
+	@mkdir -p $(dir $(REPEATERS_OUT))
+	INPUT=$(REPEATERS_DB) OUTPUT=$(REPEATERS_OUT).txt POSITIONS=$(REPEATERS_OUT).json POWER=$(REPEATERS_POWER) \
+	  STAGES="$(wildcard $(REPEATERS_STAGES))" $(OPENROAD_PYTHON) flow/tile/repeaters.py > $(REPEATERS_OUT).log 2>&1
+	POSITIONS=$(REPEATERS_OUT).json OUTPUT=$(REPEATERS_OUT).png WIDTH=900 HEIGHT=450 \
+	  $(PYTHON_EXE) flow/tile/repeaters_picture.py
+	@cat $(REPEATERS_OUT).txt
