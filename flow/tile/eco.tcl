@@ -43,7 +43,7 @@ set repaired 0
 if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -86,6 +86,57 @@ if {$setup_before < $::env(SETUP_MARGIN) || $hold_before < $::env(HOLD_MARGIN)} 
   global_connect
 }
 
+# ---------------------------------------------------------------- stitches
+# The first route joins a net across the edge of two of its boxes, which
+# lies on a gcell edge, and such a joint can sit on a pin. Kept, it brings
+# that pin into the box beyond the edge, which may hold none of the pin's
+# access points, and the router stops with DRT-1231. Nets with a joint on a
+# pin lose their wires and are routed again from their guides.
+set grid [$block getGCellGrid]
+set edges_x {}
+set edges_y {}
+foreach x [$grid getGridX] {
+  dict set edges_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set edges_y $y 1
+}
+set stitched {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set level [[$decoder getLayer] getRoutingLevel]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set level [[[$decoder getTechVia] getBottomLayer] getRoutingLevel]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set level [[[$decoder getVia] getBottomLayer] getRoutingLevel]
+    } else {
+      continue
+    }
+    if {$level > 2 || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        dict set stitched $net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y"
+      }
+    }
+  }
+  $decoder -delete
+}
+dict for {net pin} $stitched {
+  puts "ECO: [$net getName] joined on $pin, routed again"
+  odb::dbWire_destroy [$net getWire]
+}
+
 # ---------------------------------------------------------------- route
 # The router runs again in any case, to clear what the first run left.
 set_routing_layers -signal M2-M5 -clock M3-M5
@@ -97,6 +148,7 @@ set file [open $reports/5_3_eco_summary.txt w]
 puts $file [format "%-28s %10.1f ps" "setup WNS before" $setup_before]
 puts $file [format "%-28s %10.1f ps" "hold WNS before" $hold_before]
 puts $file [format "%-28s %10d" "cells changed" $repaired]
+puts $file [format "%-28s %10d" "nets joined on a pin" [dict size $stitched]]
 puts $file [format "%-28s %10d" "router violations" $violations]
 close $file
 

@@ -54,10 +54,10 @@ act_in = group(*("act_in_" + field for field in activation))
 act_out = group(*("act_out_" + field for field in activation))
 
 # The control pins sit a quarter of the way up, where the top's control
-# wires reach every tile alike. At mid height their runs over the tiles
-# shared the rows of the top's clock trunk, whose western branches they
-# crowd (30 wires over tile 0, none over tile 15). The clock pin is not on an
-# edge (see below).
+# wires reach every tile alike and run below the rows of the top's clock
+# trunk. At mid height the status wires of the eastern tiles shared those
+# rows and loaded the western branches. The clock pin is not on an edge
+# (see below).
 quarter = len(act_in) // 4
 west = act_in[:quarter] + group("rst_n", "stall", "hold_req", "cb_full") + act_in[quarter:]
 east_by_west = dict(zip(act_in, act_out))

@@ -73,11 +73,12 @@ GRT_SETUP_MARGIN  := 5
 GRT_HOLD_MARGIN   := 5
 DRT_END_ITERATION := 64
 
-# ECO and Vt recovery on the routed tile: the hold margin stays in the
-# block, since flat timing of the top reads hold 4 to 6 ps worse, and the
-# ECO's session with both corners reads hold up to 2 ps better than FF alone
+# ECO and Vt recovery on the routed tile. The slice keeps 5 ps of hold at FF
+# read flat, where the clock-gated tile read 1.8 ps worse than alone, and
+# the ECO's session with both corners reads hold up to 2 ps better than FF
+# alone, so the hold margin is 9 ps.
 ECO_SETUP_MARGIN := 3
-ECO_HOLD_MARGIN  := 6
+ECO_HOLD_MARGIN  := 9
 VT_SETUP_FLOOR   := 5
 
 export FLOW_SDC := constraints/whitby_tile_func.sdc
