@@ -18,7 +18,10 @@ to 22 come from a review of the changed paragraphs of section 13, given the
 same way, when the global route's derate and the tree stage's estimate
 changed. Findings 23 to 33 come from a review of the tile's units table and
 section 8, given only the requirements and those sections, when clock gates
-and held data paths were added to cut the tile's power. The bench runs are named by their ``+test`` argument. A run
+and held data paths were added to cut the tile's power. Findings 34 to 43
+come from a review of the changed pin and clock paragraphs of sections 11.3
+and 13, given only the requirements and those paragraphs, when the tile's
+control pins moved off the clock pin's height. The bench runs are named by their ``+test`` argument. A run
 marked as passed in signoff-tile-1 or a signoff-top run passed in that sign-off
 run, and one marked open has no recorded result yet.
 
@@ -369,3 +372,77 @@ run, and one marked open has no recorded result yet.
      - None needed. Ports and Registers gives the scan bus and its pins, and
        the flow times scan_en to every gate in both modes.
      - sign-off slack in shift
+   * - 34
+     - The changed paragraphs still gave the clock pin 25.116 um from the
+       tile's west edge and a branch of about 415 um, figures of the 50.22 um
+       tile. For the 45.792 um tile the nearest M5 track to the centre line
+       is at 22.908 um and a branch runs 7.5 pitches of 50.976 um, about
+       382 um.
+     - major
+     - Sections 11.1, 11.3 and 13 now give the figures of the 45.792 um tile.
+     - the floorplan check of both levels; the clock tree check on the routed
+       top
+   * - 35
+     - The routed SPEF of top-rebuild-1 shows more coupling and more
+       resistance on the western trunk nets, but it does not separate the
+       status wires' coupling from the trunk's own detours. The control
+       region's branch also runs west, at 53.6 um, over the same tiles.
+     - major
+     - None in the plan. The move is a prediction, and the clock tree check
+       on the routed top before any ECO round judges the new layout against
+       the limit of 20 ps and the aim of 10 ps.
+     - the clock tree check on the routed top (release-2)
+   * - 36
+     - The east pins follow the heights of the west pins over the same span,
+       so their mean pitch is about 1.59 um, not the 1.48 um of the table.
+     - minor
+     - The table gives 1.59 um.
+     - the floorplan check of the tile
+   * - 37
+     - The pins are said to lie in bit order along each edge, but the west
+       edge puts the control group among the ``act_in_data`` bits.
+     - minor
+     - Section 11.3 now says that each bus is in bit order and names where
+       the control group sits.
+     - none needed
+   * - 38
+     - The root and the control region's branch were said to sit in the same
+       gap between strap pairs, while the leaf level, the control branch and
+       the root sit in three different gaps (59.0, 53.6 and 64.4 um).
+     - minor
+     - Section 13 now says that each sits in the next gap.
+     - none needed
+   * - 39
+     - A sentence still said that the status wires share the free tracks near
+       the clock pin height, which no longer holds once the control pins
+       move.
+     - minor
+     - The sentence is removed.
+     - none needed
+   * - 40
+     - The control pins at 27.1 to 31.6 um face the top's M6 strap pair at
+       29.3 um, so their wires cannot run straight out on M6 at the pin
+       height.
+     - minor
+     - None needed. The wires run on M6 and M7 in the gaps at 26.6 and
+       32.0 um on either side and reach the M4 pins in the channels, as the
+       other west pins are reached.
+     - the router's markers and the routing check of the top
+   * - 41
+     - Over tile 0 the stall and reset broadcasts and the status wires of
+       tiles 1 to 15 add up to 32 wires, not the 30 stated.
+     - minor
+     - Section 13 gives 32.
+     - none needed
+   * - 42
+     - A double-spaced run was said to take two M6 tracks, while it blocks
+       the track on each side of its own, three tracks where it runs alone.
+     - minor
+     - Section 13 now says that it blocks the track on each side.
+     - none needed
+   * - 43
+     - Some sentences of the changed paragraphs run several facts together
+       and are hard to check one at a time.
+     - note
+     - The paragraphs were rewritten in shorter sentences.
+     - none needed

@@ -159,7 +159,7 @@ tile 0 to the sequencer's issue register and ``act_in_*`` of tile k+1 to
 ================== === ======== ====== ================================================================
 Port               Dir Width    Side   Meaning
 ================== === ======== ====== ================================================================
-clk                in  1        west   core clock, pin at mid height
+clk                in  1        centre core clock, M5 pin on the tile's vertical centre line
 rst_n              in  1        west   synchronized core reset, registered once at the pin
 act_in_valid       in  1        west   the S0 vector is valid (0 for a bubble)
 act_in_ahead       in  3        west   valid bits of the next three slots, bit i for the slot i+1 behind

@@ -526,7 +526,7 @@ both the lookup and the east edge pins.
 ---------
 
 Pins are placed by script from the port tables of Whitby-GEMM Ports and
-Registers, in bit order along each edge. North and south pins are on M5 and
+Registers, each bus in bit order along its edge. North and south pins are on M5 and
 west and east pins on M4, the vertical and horizontal layers on which the tile
 routes. The pin counts per tile at ROWS = 5 are below, with the mean pitch of
 the placed pins.
@@ -542,8 +542,12 @@ centre   clk                                            1
 ======== ============================================== ====== ===================
 
 North and south pins keep clear of the M5 supply straps. Each ``act_out_*``
-pin lies at the height of its ``act_in_*`` pin, and the control pins sit at
-mid height on the west edge. The clock pin ``clk`` is not on an edge. It is
+pin lies at the height of its ``act_in_*`` pin. The control pins (``rst_n``,
+``stall``, ``hold_req`` and ``cb_full``, in that order) sit together between
+``act_in_data[10]`` and ``act_in_data[11]``, a quarter of the way up the west
+edge, at 27.1 to 31.6 um from the south edge. That keeps the top's control
+and status wires about 27 um below the rows of the top's clock trunk
+(section 13). The clock pin ``clk`` is not on an edge. It is
 an M5 pin of 0.024 x 0.384 um on the M5 track nearest the tile's vertical
 centre line (22.908 um from the west edge), clear of the tile's M5 straps,
 at 59.036 um from the south edge. That height lies midway between two of the
@@ -603,21 +607,27 @@ every branch of a level has the same length, from the root down to the 16
 pins. The wires run on M6 and M7 over the tiles. The buffers of the lower
 three levels sit on the channel rows at the height of the clock pins. The
 root sits one M6 strap period (5.4 um) above them and the control region's
-branch one period below, in the same gap between strap pairs, so that their
-long runs over the inner and the western tiles keep off the tracks of the
-levels below. Every branch runs 7.5 tile
+branch one period below, each in the next gap between the top's M6 strap
+pairs, so that their long runs over the inner and the western tiles keep off
+the tracks of the levels below. Every branch runs 7.5 tile
 pitches, about 382 um, from the root to its pin, through four buffers.
 
 The trunk's nets are routed at twice the default spacing on M6 and M7, where
 they cross the tiles, at the default width, since the kit forbids an even
-multiple of the minimum width on those layers. The status wires described below cross the western tiles in greater
-numbers (30 over tile 0, none over tile 15), and the wider spacing keeps
-their coupling from loading one half of the tree more than the other.
+multiple of the minimum width on those layers. The control and status wires
+described below cross the western tiles in greater numbers (32 over tile 0,
+none over tile 15). With the tiles' control pins at mid height those wires
+shared the trunk's rows, and the routed tree of top-rebuild-1 brought each
+western tile pin later than its eastern twin, 19.8 ps apart at SS, with up
+to 3.3 fF of coupling on the western trunk nets against none on the eastern
+ones. The control pins therefore sit a quarter of the way up the west edge
+(section 11.3), and the wider spacing keeps what coupling is left from
+loading one half of the tree more than the other.
 The global router keeps the whole capacity of M6 and M7, which carry a few
 percent of the top's wires, while M2 to M5 are derated by a quarter for the
-detailed router. A double-spaced run takes two M6 tracks, and the top's M6
-straps over the tiles leave some routing cells near the pin height with few
-free tracks, which the status wires share. Under the derate the trunk's
+detailed router. A double-spaced run blocks the M6 track on each side of
+its own, and the top's M6 straps over the tiles leave some routing cells
+near the pin height with few free tracks. Under the derate the trunk's
 branches detoured off the pin height, each by its own amount. Whole capacity
 does not rule such detours out where the lower levels' runs overlap, so the
 clock tree check on the global route's estimate and on the routed top judges
@@ -662,10 +672,10 @@ registers, so that the repair stays small.
 
 The stall broadcast, the reset to the tiles and the 32 status wires
 (``hold_req`` and ``cb_full`` of every tile) run on M6 and M7 as one-cycle
-register-to-register paths. The longest runs about 840 um, from the control
-region's east edge to the west pins of tile 15, which lie 856.4 um from the
+register-to-register paths. The longest runs about 770 um, from the control
+region's east edge to the west pins of tile 15, which lie 791.7 um from the
 die's west edge. Each wire has a BUFx12f repeater in every third channel that
-it passes (channels 0, 3, 6, 9, 12 and 15), three tile pitches or 166 um
+it passes (channels 0, 3, 6, 9, 12 and 15), three tile pitches or 152.9 um
 apart. The control region's register and the repeated wire are estimated to
 take about 480 to 500 ps, within the 700 ps that these wires have outside the
 tiles (section 14.2). A repeater in
