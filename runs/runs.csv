@@ -76,3 +76,4 @@ top-rebuild-1,top,route,123.2,0.0,4.0,0,1,,e3ae4f5
 top-rebuild-1,top,final,123.2,0.0,6.5,0,0,,7aee57c
 record-top-2,top,signoff,123.2,0.0,6.5,0,0,2058.8,99944c0
 signoff-top-11,top,signoff,123.2,0.0,6.5,0,0,2058.8,a3f138f
+top-hold-buffers-1,top,hold,,,,,,,3ae9aac
