@@ -76,7 +76,7 @@ DRT_END_ITERATION := 64
 # ECO and Vt recovery on the routed tile. The slice keeps 5 ps of hold at FF
 # read flat, where the clock-gated tile read 1.8 ps worse than alone, and
 # the ECO's session with both corners reads hold up to 2 ps better than FF
-# alone, so the hold margin is 9 ps.
+# alone, so the hold margin is 9 ps. Vt recovery keeps the setup floor at SS.
 ECO_SETUP_MARGIN := 3
 ECO_HOLD_MARGIN  := 9
 VT_SETUP_FLOOR   := 5
@@ -112,7 +112,7 @@ $(eval $(call content_stamp,$(TILE_BUILD)/extract.stamp,flow/tile/extract.tcl $(
 $(eval $(call content_stamp,$(TILE_BUILD)/eco.stamp,\
   flow/tile/eco.tcl flow/tile/timing.tcl $(TILE_SDC) $(TILE_PLATFORM),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(DRT_END_ITERATION)))
 $(eval $(call content_stamp,$(TILE_BUILD)/vt.stamp,\
-  flow/tile/vt.tcl flow/tile/timing.tcl $(TILE_SDC) $(TILE_PLATFORM),$(VT_SETUP_FLOOR) $(ECO_HOLD_MARGIN)))
+  flow/tile/vt.tcl flow/tile/timing.tcl $(TILE_SDC) $(TILE_PLATFORM),$(VT_SETUP_FLOOR)))
 $(eval $(call content_stamp,$(TILE_BUILD)/fill.stamp,flow/tile/fill.tcl $(TILE_PLATFORM),))
 $(eval $(call content_stamp,$(TILE_BUILD)/gds.stamp,flow/tile/gds.py,))
 $(eval $(call content_stamp,$(TILE_BUILD)/abstract.stamp,\
@@ -215,7 +215,7 @@ $(TILE_BUILD)/5_4_vt.odb: $(TILE_BUILD)/vt.stamp $(TILE_BUILD)/5_3_eco.odb
 	$(TILE_ENV) INPUT=$(TILE_BUILD)/5_3_eco.odb OUTPUT=$(TILE_REPORTS)/5_3_eco_leakage.txt \
 	  $(OPENROAD) flow/tile/leakage.tcl > $(TILE_LOGS)/5_3_eco_leakage.log 2>&1
 	$(TILE_ENV) INPUT=$(TILE_BUILD)/5_3_eco.odb SPEF_PREFIX=$(TILE_BUILD)/5_3_eco OUTPUT=$@ \
-	  VT_SETUP_FLOOR=$(VT_SETUP_FLOOR) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  VT_SETUP_FLOOR=$(VT_SETUP_FLOOR) \
 	  $(OPENROAD) flow/tile/vt.tcl > $(TILE_LOGS)/5_4_vt.log 2>&1
 	$(TILE_ENV) INPUT=$@ OUTPUT=$(TILE_REPORTS)/5_4_vt_leakage.txt \
 	  $(OPENROAD) flow/tile/leakage.tcl > $(TILE_LOGS)/5_4_vt_leakage.log 2>&1
