@@ -170,12 +170,12 @@ assumes. Its sizes are below.
 =================== ======================= ===============================================
 Item                Size (um)               Placement
 =================== ======================= ===============================================
-whitby_top          911.952 x 115.560       die origin at the slice's south-west corner
-core                911.520 x 115.020       inset 0.216 from the west and east edges and
+whitby_top          842.940 x 115.560       die origin at the slice's south-west corner
+core                842.508 x 115.020       inset 0.216 from the west and east edges and
                                             0.270 from the north and south edges
 control region      21.708 x 115.020        at the west end of the core
-whitby_tile         50.220 x 112.860        tile k at x = 27.000 + 55.296 k, y = 1.350, R0
-channel             5.076                   west of every tile and east of tile 15
+whitby_tile         45.792 x 112.860        tile k at x = 27.108 + 50.976 k, y = 1.350, R0
+channel             5.184                   west of every tile and east of tile 15
 =================== ======================= ===============================================
 
 3.2 Pins
@@ -189,11 +189,11 @@ pins are placed by ``flow/top/pins.py`` in the order below.
 ================= ====== ===== ==============================================================
 Interface         Edge   Layer Order
 ================= ====== ===== ==============================================================
-weight ports      north  M5    per tile, from x = 27.540 + 55.296 k to 76.692 + 55.296 k:
+weight ports      north  M5    per tile, from x = 27.648 + 50.976 k to 72.384 + 50.976 k:
                                ``wgt_valid[k]``, ``wgt_kind[k]``, ``wgt_data`` bits 120 k to
                                120 k + 119, ``wgt_credit[k]``, ``wgt_cb_credit[k]``
-core clock        north  M5    ``clk`` at x = 466.836, above channel 8
-result drains and south  M5    per tile, from x = 27.732 + 55.296 k to 75.780 + 55.296 k:
+core clock        north  M5    ``clk`` at x = 432.336, above channel 8
+result drains and south  M5    per tile, from x = 27.792 + 50.976 k to 71.568 + 50.976 k:
 tile scan                      ``res_valid[k]``, then the ``res_data`` bits 32 k to 32 k + 31
                                interleaved with ``scan_in`` and ``scan_out`` bits 16 k to
                                16 k + 15, then ``res_credit[k]`` and the last scan bits
@@ -232,7 +232,7 @@ M9       supply mesh, and the slice's VDD and VSS pins
 ======== =============================================================================
 
 No layer is left free above the slice. Its LEF abstract obstructs M1 to M9
-over the whole outline up to x = 911.736 um, so chip signals must route
+over the whole outline up to x = 842.724 um, so chip signals must route
 around the strip, and the chip's supply reaches the slice only through the
 bumps over its M9 straps.
 
@@ -273,12 +273,12 @@ Item             Value
 ================ ============================================================
 grid             35 um in both directions, centred on the die
 pad              16 um square
-columns          26, at x = 18.476 + 35 i um (i = 0 to 25)
+columns          24, at x = 18.970 + 35 i um (i = 0 to 23)
 rows             3, at y = 22.780, 57.780 and 92.780 um (j = 0 to 2)
-rails            VDD where i + j is even, VSS otherwise, 39 bumps each
+rails            VDD where i + j is even, VSS otherwise, 36 bumps each
 same-rail pitch  49.5 um to the nearest bump of the same rail
 feed points      each bump covers two M9 straps of its own rail and feeds
-                 each at five points 3.5 um apart, 390 points per rail
+                 each at five points 3.5 um apart, 360 points per rail
 ================ ============================================================
 
 The chip's bumps over the slice must land on these centres with pads of at
@@ -348,15 +348,16 @@ uncertainty 8 ps on both, with 5% early and late derates on cells and wires.
 =========== ====== ============== ========= ========== ===================================
 Clock       Edge   Location       func      shift      Domain
 =========== ====== ============== ========= ========== ===================================
-clk         north  x = 466.836 um 1.0 ns    10.0 ns    tiles, activation input, sequencer
+clk         north  x = 432.336 um 1.0 ns    10.0 ns    tiles, activation input, sequencer
 ring_clk    west   y = 46.818 um  5.0 ns    10.0 ns    ring node, asynchronous to clk
 =========== ====== ============== ========= ========== ===================================
 
 Inside the slice, ``clk`` runs from the north pin through the top's tree to
 each tile's clock pin, an M5 pin on the tile's vertical centre line
-(x = 25.116 um, y = 59.036 um in the tile), which the top reaches from M6.
-In the layout of signoff-top-10 the pin lay on the tile's west edge at mid
-height (y = 56.412 um in the tile, on M4).
+(x = 22.908 um, y = 59.036 um in the tile), which the top reaches from M6.
+The tile's control pins (``rst_n``, ``stall``, ``hold_req`` and
+``cb_full``) lie on its west edge at 27.1 to 31.6 um, below the rows of the
+top's clock trunk.
 
 5.2 Insertion Delay
 -------------------
