@@ -200,6 +200,60 @@ if {$route && $violations > 0} {
   puts "ECO: [dict size $marked] nets named by $violations router markers routed again: [dict keys $marked]"
 }
 
+# ---------------------------------------------------------------- stitches
+# The first route joins a net across the edge of two of its boxes, which
+# lies on a gcell edge, and such a joint can sit on a pin. Kept, it brings
+# that pin into the box beyond the edge, which may hold none of the pin's
+# access points, and the router stops with DRT-1231. Nets with a joint on a
+# pin lose their wires and are routed again from their guides.
+set stitched {}
+if {$route} {
+  set grid [$block getGCellGrid]
+  set edges_x {}
+  set edges_y {}
+  foreach x [$grid getGridX] {
+    dict set edges_x $x 1
+  }
+  foreach y [$grid getGridY] {
+    dict set edges_y $y 1
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        set level [[$decoder getLayer] getRoutingLevel]
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set level [[[$decoder getTechVia] getBottomLayer] getRoutingLevel]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set level [[[$decoder getVia] getBottomLayer] getRoutingLevel]
+      } else {
+        continue
+      }
+      if {$level > 2 || !([dict exists $edges_x $x] || [dict exists $edges_y $y])} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          dict set stitched $net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y"
+        }
+      }
+    }
+    $decoder -delete
+  }
+  dict for {net pin} $stitched {
+    puts "ECO: [$net getName] joined on $pin, routed again"
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+  }
+}
+
 # ---------------------------------------------------------------- route
 # The last round routes every net left without wires, by its own repair or
 # markers or by an earlier round. A route that needed none of that keeps
@@ -227,6 +281,7 @@ puts $file [format "%-28s %10.1f ps" "hold WNS before" $hold_before]
 puts $file [format "%-28s %10d" "cells changed" $repaired]
 puts $file [format "%-28s %10d" "nets routed again" [dict size $touched]]
 puts $file [format "%-28s %10d" "nets on router markers" [dict size $marked]]
+puts $file [format "%-28s %10d" "nets joined on a pin" [dict size $stitched]]
 puts $file [format "%-28s %10d" "nets without wires" $unrouted]
 puts $file [format "%-28s %10.1f ps" "setup WNS after, unrouted" $setup_after]
 puts $file [format "%-28s %10.1f ps" "hold WNS after, unrouted" $hold_after]
