@@ -5,8 +5,7 @@ Whitby-GEMM Integration Notes
 1. Design
 =========
 
-The chip places ``whitby_top`` as one hard macro per slice, 24 times. The
-slice is a strip of 911.952 x 115.560 um that lies between the weight buffer
+The chip places ``whitby_top`` as one hard macro per slice, 24 times. The slice is a strip of 842.940 x 115.560 um that lies between the weight buffer
 on the north and the vector unit on the south, with the feature-gather stage
 and the register ring reached from its west end. It holds 16 copies of the
 hardened ``whitby_tile`` in one east-west row and a control region at the
@@ -17,13 +16,12 @@ on ``ring_clk`` (200 MHz, asynchronous to ``clk``). Every port is registered
 at the slice's side, except that a ring byte passes through the node's logic
 on its way to the forwarding register. The port protocols and the reset
 rules are specified in Whitby-GEMM Ports and Registers. Every figure below
-belongs to release 1.0, built and signed off from a clean checkout in
-run release-1 (commit ``c7ad447``), and is read from its sign-off reports,
-its tallies, its project checks and its views. The same figures were first
-measured on the layout of run signoff-centre-2 (commit ``c4fed3d``), built
-stage by stage; release-1 gave each of them again. The SDC views are
-written one per mode and corner, as run views-1 wrote them on the release
-layout. Release 1.0 itself handed over one SDC view per mode, read at SS.
+belongs to release 1.1, built and signed off from a clean checkout in run
+release-2 (commit ``a79702b``), and is read from its sign-off
+reports, its tallies, its project checks and its views, unless another run
+is named. Release 1.0 (commit ``c7ad447``, run release-1) handed over one
+SDC view per mode, read at SS, a strip of 911.952 um and a tile of 50.220
+um.
 
 2. Views
 ========
@@ -100,45 +98,45 @@ input slew and load that the top presents. A positive figure is optimistic.
 Model       Setup at SS           Hold at FF            Clock-to-output,
                                                         SS and FF
 =========== ===================== ===================== =====================
-whitby_tile +0.01                 +0.07                 +1.25
-whitby_top  -0.04                 -1.02                 -0.74
+whitby_tile +0.15                 +0.02                 +0.90
+whitby_top  -0.09                 -1.17                 -0.76
 =========== ===================== ===================== =====================
 
-The tile's +1.25 ps is its early clock-to-output at a 30 fF load. Above
+The tile's +0.90 ps is its early clock-to-output at a 30 fF load. Above
 about 50 fF its early clock-to-output read up to 3 ps optimistic on the
 views of signoff-top-10 (run record model-timing-1). With the constraints'
-BUFx4 drivers the models read up to 5.7 ps (tile) and 12.0 ps (top)
+BUFx4 drivers the models read up to 2.9 ps (tile) and 12.0 ps (top)
 pessimistic at SS. The models were written from the func constraints, so
 the shift mode is not modelled and must be timed on the netlists and SPEF.
 Flat timing of the slice, with the tiles read from their netlists and SPEF,
-gives setup +5.46 ps at SS in func and hold +5.82 ps at FF in both modes,
-both on paths inside the tiles, and +111.82 ps and +6.25 ps on the slice's
-ports.
+gives setup +5.96 ps at SS in func, on a path inside tile 0, and hold
++6.25 ps at FF in both modes, in the control region's activation buffer,
+where no path inside a tile is among the 20 worst (all above +13.4 ps). The
+slice's ports keep +121.25 ps and +10.37 ps.
 
 The port budgets count from the register nearest the mean clock arrival at
 the level's registers, which sign-off picks again at every corner. Each SDC
 view therefore counts from the register of its own corner, the same in func
-and in shift. The registers of the release layout are below (views-1).
+and in shift. The registers of the release layout are below.
 
 =========== ====== ======== ==========================================================
 Level       Corner Clock    Reference register
 =========== ====== ======== ==========================================================
-whitby_tile SS     clk      ``codebook[170]$_DFF_P_/CLK``
-whitby_tile TT     clk      ``g_row[1].u_mac_row.product_q[26]$_DFF_P_/CLK``
-whitby_tile FF     clk      ``g_row[1].u_mac_row.g_slot[2].double_q[1]$_DFF_P_/CLK``
-whitby_top  SS     clk      ``layer_table[125]$_SDFFE_PN0P_/CLK``
-whitby_top  SS     ring_clk ``cfg_address[3]$_SDFFE_PP1P_/CLK``
-whitby_top  TT     clk      ``u_act_input.pin_data_q[36]$_DFF_P_/CLK``
-whitby_top  TT     ring_clk ``u_ring_regs.dirty_q[0]$_SDFF_PN0_/CLK``
-whitby_top  FF     clk      ``u_act_input.pin_data_q[45]$_DFF_P_/CLK``
-whitby_top  FF     ring_clk ``u_ring_regs.dirty_q[4]$_SDFF_PN0_/CLK``
+whitby_tile SS     clk      ``u_weight_port.entry[1101]$_DFF_P_/CLK``
+whitby_tile TT     clk      ``codebook[505]$_DFF_P_/CLK``
+whitby_tile FF     clk      ``u_weight_port.entry[832]$_DFF_P_/CLK``
+whitby_top  SS     clk      ``u_act_input.pin_data_q[42]$_DFF_P_/CLK``
+whitby_top  SS     ring_clk ``u_ring_regs.layers_q[19]$_SDFF_PN0_/CLK``
+whitby_top  TT     clk      ``u_act_input.pin_data_q[42]$_DFF_P_/CLK``
+whitby_top  TT     ring_clk ``u_ring_regs.stalls_q[5]$_SDFF_PN0_/CLK``
+whitby_top  FF     clk      ``u_act_input.pin_data_q[32]$_DFF_P_/CLK``
+whitby_top  FF     ring_clk ``u_ring_regs.layer_q[56]$_SDFFE_PN0P_/CLK``
 =========== ====== ======== ==========================================================
 
 The model timing check times every view on its level's netlist with the
 SPEF of its corner, the top with the tiles by their models as at sign-off,
 and fails where the worst setup or hold slack reads more than 0.05 ps better
-than sign-off's figure for the same level, mode and corner. Each view of
-views-1 reads exactly sign-off's worst setup and hold slack, to the
+than sign-off's figure for the same level, mode and corner. Each view of release-2 reads exactly sign-off's worst setup and hold slack, to the
 0.001 ps of its report, at SS, TT and FF in both modes.
 
 A view read at another corner counts from a register that sign-off does not
@@ -153,10 +151,10 @@ three func views of a level give one model.
 Some figures rest on estimates. Leakage comes from the kit's TT
 Liberty without temperature or IR correction. The IR figures feed each bump
 as points on the M9 straps under its pad, with an ideal supply behind them.
-The power that sign-off reports, 183.3 mW at TT for the workload (11.23 mW
+The power that sign-off reports, 124.96 mW at TT for the workload (7.571 mW
 for each tile), comes from a simulation without cell delays and leaves out
-glitch power. The tally puts the slice's leakage at TT at 79.2 uW, of which
-each tile has 4.2 uW after its Vt recovery (15.8 uW before).
+glitch power. The tally puts the slice's leakage at TT at 98.2 uW, of which
+each tile has 5.4 uW after its Vt recovery (14.0 uW before).
 
 3. Outline, Pins and Layers
 ===========================
@@ -295,9 +293,9 @@ below.
 ========== ========= ====================== ======================
 Level      Share     VDD                    VSS
 ========== ========= ====================== ======================
-tile       0.5%      0.34% (2.35 mV)        0.34% (2.40 mV)
-top        2.5%      1.38% (9.69 mV)        1.33% (9.30 mV)
-sum        3.0%      1.72%                  1.67%
+tile       0.5%      0.39% (2.75 mV)        0.38% (2.66 mV)
+top        2.5%      1.29% (9.02 mV)        1.34% (9.36 mV)
+sum        3.0%      1.68%                  1.72%
 ========== ========= ====================== ======================
 
 The analysis holds the supply ideal at the bumps, so nothing of the 3% is
@@ -310,31 +308,28 @@ The slice uses 1.7% of its 3%.
 
 Release 1.1 gates the clock of the tile's weight FIFO entries and holding
 registers and holds its codebook and index data paths still (Whitby-GEMM
-Specification, section 8). Sign-off's power of the rebuilt tile at TT on the
-workload is 7.524 mW against 11.231 mW in release 1.0 (signoff-tile-6 and
+Specification, section 8). Sign-off's power of the tile at TT on the
+workload is 7.571 mW against 11.231 mW in release 1.0 (release-2 and
 release-1). The table below gives both by kind, from the tally's breakdown
-of each sign-off power table (power-recovery-1, mW).
+of each sign-off power table (mW).
 
 =========================== ================ ================
 Kind                        Release 1.0      Release 1.1 tile
 =========================== ================ ================
-registers                   4.049            2.425
-clock buffers and gates     2.402            1.454
+registers                   4.049            2.430
+clock buffers and gates     2.402            1.478
 repeater and slew buffers   1.635            0.716
-port buffers                0.086            0.095
-hold buffers                0.241            0.332
-other logic                 2.818            2.502
-total                       11.231           7.524
+port buffers                0.086            0.099
+hold buffers                0.241            0.347
+other logic                 2.818            2.500
+total                       11.231           7.571
 =========================== ================ ================
 
 The tile's power follows its activity. The workload keeps every FIFO ahead
 of its vectors and sends random data in cycles without a word, and a layer
 stream with fewer valid vectors or more codebook swaps moves these figures.
-The top's layout around the rebuilt tile was signed off at 124.77 mW for
-the slice, 16 tiles at 7.524 mW and 4.38 mW in the top's own cells
-(record-top-2), against 183.28 mW in release 1.0 (section 2.1). The rest of
-these notes gives release 1.0's layout (release-1) until release 1.1 is
-made.
+The slice draws 124.96 mW, 16 tiles at 7.571 mW and 3.83 mW in the
+top's own cells, against 183.28 mW in release 1.0.
 
 5. Clocks
 =========
@@ -362,7 +357,7 @@ top's clock trunk.
 5.2 Insertion Delay
 -------------------
 
-The insertion delays of the release-1 layout are below, from its
+The insertion delays of the release layout are below, from its
 clock tree check on the final database and its sign-off report, in ps from
 the clock pin of the slice. Each register's figure is taken midway between
 its early and late arrival.
@@ -370,19 +365,19 @@ its early and late arrival.
 ============================================ ======================== ========================
 Point                                        SS mean (min to max)     FF mean (min to max)
 ============================================ ======================== ========================
-tile clock pins                              270.9 (265.2 to 276.9)   168.5 (163.8 to 173.4)
-tile registers, from the tile's clock pin    250.0                    139.2
-tile registers, from the slice's clock pin   521.0                    307.7
-top's registers on clk                       527.2 (459.6 to 551.6)   310.2 (273.3 to 324.3)
-top's port registers on clk, from that mean  at most 23.6             at most 12.1
-registers on ring_clk                        185.1 (141.1 to 191.2)   98.8 (76.1 to 102.6)
+tile clock pins                              250.0 (248.8 to 252.1)   153.6 (152.6 to 155.3)
+tile registers, from the tile's clock pin    257.1                    141.0
+tile registers, from the slice's clock pin   507.1                    294.5
+top's registers on clk                       512.8 (443.7 to 537.9)   298.6 (260.6 to 313.0)
+top's port registers on clk, from that mean  at most 22.1             at most 12.1
+registers on ring_clk                        185.7 (142.0 to 191.5)   99.5 (76.9 to 103.1)
 ============================================ ======================== ========================
 
-The 16 tile clock pins lie within 11.7 ps of each other at SS and 9.7 ps at
-FF, and the top's registers on ``clk`` arrive 6.3 ps (SS) and 2.5 ps (FF)
+The 16 tile clock pins lie within 3.2 ps of each other at SS and 2.7 ps at
+FF, and the top's registers on ``clk`` arrive 5.6 ps (SS) and 4.1 ps (FF)
 after the tiles' registers. For the chip's clock tree the slice is one sink
-on ``clk`` with about 520 to 530 ps of insertion delay at SS (308 to 310 ps
-at FF), and one on ``ring_clk`` with about 185 ps (99 ps).
+on ``clk`` with about 507 to 513 ps of insertion delay at SS (295 to 299 ps
+at FF), and one on ``ring_clk`` with about 186 ps (100 ps).
 
 5.3 Port Budgets
 ----------------
@@ -396,15 +391,15 @@ load. The minimum delay is 0 on every port, so data at an input may change
 no earlier than the mean clock arrival at the slice's registers. Any skew between a neighbour's registers and the slice's port
 registers is spent from these budgets. The budgets and the slack that the
 slice keeps inside beyond them (``make tally`` on the views of each corner,
-func, setup at SS and hold at FF, run views-1) are below.
+func, setup at SS and hold at FF) are below.
 
 ================ ============== ======= ======= ================= ==============
 Interface        Neighbour      Input   Output  Setup slack SS    Hold slack FF
 ================ ============== ======= ======= ================= ==============
-weight ports     weight buffer  350 ps  350 ps  +287.2, +414.3    +5.6, +65.1
-result drains    vector unit    400 ps  400 ps  +258.7, +331.0    +10.5, +62.7
-activation input gather stage   550 ps  500 ps  +111.8, +279.4    +18.7, +66.2
-register ring    ring nodes     2.5 ns  2.5 ns  +1840.8, +2288.6  +11.8, +57.6
+weight ports     weight buffer  350 ps  350 ps  +139.99, +361.73  +10.85, +95.83
+result drains    vector unit    400 ps  400 ps  +240.40, +349.63  +23.87, +70.45
+activation input gather stage   550 ps  500 ps  +121.25, +277.73  +18.64, +67.71
+register ring    ring nodes     2.5 ns  2.5 ns  +1846.6, +2293.0  +10.37, +55.02
 ================ ============== ======= ======= ================= ==============
 
 Each slack pair gives the inputs first. The weight and result ports lead
@@ -474,8 +469,8 @@ ring node          266, 267      west         ring_clk  185 and 184
 ================== ============= ============ ========= ==========================
 
 The chains link each flop's inverted output to the next flop's scan input,
-so a chain with an odd number of flops inverts the data that it shifts (166
-chains of the final netlist invert and 102 do not). The chains are stitched
+so a chain with an odd number of flops inverts the data that it shifts
+(164 chains of the final netlist invert and 104 do not). The chains are stitched
 after placement, so the RTL ties ``scan_out`` low and the chains exist only
 in the final netlist, which the scan shift check has shifted bit by bit
 through every chain. In shift every port has 40% of the 10 ns period
@@ -496,15 +491,14 @@ short or run on never writes. ``ring_out_data`` is meaningless while
 Whitby-GEMM Ports and Registers, sections 11 and 12.
 
 Each ring port has 2.5 ns outside the slice, and a ring byte passes through
-the node's command and read-data logic inside, where it keeps 1.84 ns of
+the node's command and read-data logic inside, where it keeps 1.85 ns of
 setup slack at SS (section 5.3). The node's neighbours are the previous and
 the next node of the chip's ring, on the same ``ring_clk``.
 
 9. Known Weaknesses
 ===================
 
-The points below are open in release 1.0 and bear on
-integration.
+The points below are open in release 1.1 and bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -512,28 +506,30 @@ integration.
 
    * - Weakness
      - Effect on integration
-   * - The tile keeps +5.5 ps of setup at SS and +5.8 ps of hold at FF,
-       alone and read flat in the slice.
+   * - The tile keeps +5.3 ps of setup at SS and +5.8 ps of hold at FF
+       alone, and read flat in the slice its paths keep +5.96 ps of setup
+       and more than +13.4 ps of hold.
      - Clock uncertainty or derate that the chip adds beyond the slice's
        own (section 5.1) is taken from these margins inside the tiles, where
        it cannot be repaired from outside the macro.
    * - The tree's balance rests on the global router keeping the trunk on
        its rows at the tile clock pins' height. The routed tree spreads the
-       pins 11.7 ps at SS, above the design's aim of 10 ps, and fresh global
-       routes of its earlier databases spread them 16.3 and 22.4 ps.
+       pins 3.2 ps at SS, and fresh global routes of release 1.0's earlier
+       databases spread them 16.3 and 22.4 ps.
      - The insertion delays of section 5.2 hold for this layout only. A
        rebuilt top must pass its clock tree check again and give its own
        figures.
    * - The timing models are func only, and the top's Liberty views are
-       about 15.6 MB each.
+       about 15.7 MB each.
      - Shift is timed on the netlists and SPEF (section 2.1).
-   * - Release 1.0 handed over one SDC view per mode, written at SS, for
-       every corner, and sign-off picks another reference register at TT
-       and FF (section 2.1).
-     - Read at FF, release 1.0's views give the top's hold 0.61 ps better
-       than sign-off and the tile's shift setup 2.21 ps better. The views
-       written per corner (views-1) read sign-off's figures, and each must
-       be used at its own corner only.
+   * - Each SDC view holds for its own corner only (section 2.1).
+     - Read at another corner, a view counts the port budgets from a
+       register that sign-off does not pick there. Release 1.0's single
+       views read the top's hold at FF 0.61 ps better than sign-off.
+   * - The tile's power follows its activity, and sign-off's figure comes
+       from the workload without cell delays (section 4.4).
+     - A layer stream with fewer valid vectors, more codebook swaps or
+       glitches draws more than the figures of section 4.4.
    * - With a new codebook for every slice the bench measures 800 vectors
        per 1,000 cycles against the port's limit of 842.
      - The sustained rate with changing codebooks is below one vector per
@@ -543,6 +539,6 @@ integration.
      - A full DRC and a device-level LVS of the slice are still to be run,
        at the latest in the chip's own runs.
    * - One run of the ECO's func round stopped with a Tcl dictionary error
-       that did not recur on the same inputs. The release run's rounds ran
+       that did not recur on the same inputs. The release runs' rounds ran
        through.
      - A rebuild of the top may need that stage rerun.

@@ -157,7 +157,7 @@ def main():
         rows.append([label, "cells SLVT (%)", f"{shares[0][2]:.1f}", f"{shares[1][2]:.1f}"])
         rows.append([label, "cells RVT (%)", f"{shares[0][0]:.1f}", f"{shares[1][0]:.1f}"])
         values = [leakage(build, level) for build in (args.before, args.after)]
-        rows.append([label, "leakage at TT (uW, estimate)", f"{values[0]:.1f}", f"{values[1]:.1f}"])
+        rows.append([label, "leakage at TT (uW, estimate)" if level == "whitby_tile" else "leakage at TT with tiles (uW)", f"{values[0]:.1f}", f"{values[1]:.1f}"])
     table("Cells, area, Vt mix, leakage and IR drop (sign-off, tallies and project checks).",
           ["level", "figure", "before", "after"], rows)
 

@@ -77,3 +77,12 @@ top-rebuild-1,top,final,123.2,0.0,6.5,0,0,,7aee57c
 record-top-2,top,signoff,123.2,0.0,6.5,0,0,2058.8,99944c0
 signoff-top-11,top,signoff,123.2,0.0,6.5,0,0,2058.8,a3f138f
 top-hold-buffers-1,top,hold,,,,,,,3ae9aac
+release-2,tile,eco,7.8,0.0,5.8,,0,,5f3269e
+release-2,tile,signoff,5.3,0.0,5.8,0,0,3888.3,8e37b15
+record-tile-3,tile,signoff,5.3,0.0,5.8,0,0,3888.3,8e37b15
+release-2,tile,signoff,5.3,0.0,5.8,0,0,3888.3,a79702b
+release-2,top,grt,105.9,0.0,9.9,0,,,8e37b15
+release-2,top,route,,,,,0,,8e37b15
+release-2,top,final,121.3,0.0,6.3,0,0,,a79702b
+record-top-3,top,signoff,121.3,0.0,6.3,0,0,1907.1,a79702b
+release-2,top,signoff,121.3,0.0,6.3,0,0,1907.1,7f4b14f
