@@ -92,7 +92,9 @@ Sign-off
 ========
 
 Both levels ran with ``--release``, which applies the release bars and
-fails any open item. ``signoff/pending`` is empty.
+fails any open item. ``signoff/pending`` is empty. The top's three ECO
+rounds added 4, 6 and 2 hold buffers and no clock cell, and the tile's ECO
+added 615 hold buffers and resized 4 cells.
 
 .. code-block:: text
 
