@@ -90,9 +90,13 @@ def hold_classes(build):
     classes = {}
     text = read(build / "whitby_tile" / "reports" / "6_final_hold_classes.txt")
     for line in text.splitlines()[1:]:
-        words = line.split()
-        if words and words[0] != "total":
-            classes[f"tile, {words[0]} {words[1]} to {' '.join(words[2:-1])}"] = int(words[-1])
+        # Columns stand two or more spaces apart; a class name may hold one.
+        fields = re.split(r"\s{2,}", line.strip())
+        if not line.strip() or fields[0] == "total":
+            continue
+        if len(fields) != 3 or not fields[2].isdigit():
+            fail(f"{build}: unparsed hold class line: {line}")
+        classes[f"tile, {fields[0]} to {fields[1]}"] = int(fields[2])
     text = read(build / "whitby_top" / "reports" / "6_final_hold_trace.tsv")
     for line in text.splitlines()[1:]:
         fields = line.split("\t")

@@ -179,11 +179,200 @@ with an empty HOME and passed in about 14 minutes, with the top's ECO
 running beside it. The floorplan check passed with its new crossing count,
 and its failing cases include the chains stitched by placement.
 
-5. Not Run
+5. Top, Final and Sign-off
+==========================
+
+The second func ECO round routed its 5 nets to 0 router markers and changed
+no cell (``5_4_eco_summary.txt``). The final stage, the GDS and the views
+followed, and the top's sign-off ran with ``--record``:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1799.3 wire_length_um=80023 power_mw=121.84 period_ns=1
+            setup_slack_ns=0.12765 hold_slack_ns=0.007466 timed_endpoints=18861 ...
+   SIGNOFF PASS whitby_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Commit ``c07bbb0`` holds those figures (record-top-4). On the same build the
+project's checks gave SCAN PASS (268 chains, each pattern shifted through and
+checked bit by bit, 0 broken, no flop on no chain), VT PASS (SLVT 1.3%, RVT
+95.8% of 11,237 cells), LEAKAGE PASS, FLOORPLAN PASS (tile and top, channels
+5.184 um), CLOCK TREE PASS on the final top (control region less tiles
++10.8 ps at SS, +6.4 ps at FF) and FLAT PASS:
+
+.. code-block:: text
+
+   mode   corner  check  worst    ports     reg-reg
+   func   SS      setup  +5.21    +127.65   +5.21
+   func   FF      hold   +6.57    +7.98     +6.57
+   shift  SS      setup  +770.87  +5282.06  +770.87
+   shift  FF      hold   +6.57    +7.98     +6.57
+
+The shift miss of the routed top's flat read (from ``rst_n``) is gone on the
+final top, whose shift ECO round repaired it. The tallies ran as well. The
+top's port buffers draw 0.910 mW against 1.222 mW in release 1.1, 0.885 mW
+of it on the tile pins; release 1.0's 0.82 mW is not reached. The top has
+864 hold buffers, none ahead of a tile weight pin.
+
+The tables below are ``runs/compare.py --before-snapshot runs/release-2.json
+--after build --snapshot runs/hold-recovery-1.json`` on this build; "before"
+is release 1.1 (release-2), "after" the candidate.
+
+Power in mW at TT on the workload (sign-off's power report).
+
+====================  =======  =======
+level and part        before   after
+====================  =======  =======
+tile, total           7.571    7.400
+tile, clock           1.478    1.454
+tile, sequential      2.430    2.433
+tile, combinational   3.663    3.513
+slice, total          124.962  121.841
+slice, clock          0.897    0.899
+slice, sequential     1.203    1.209
+slice, combinational  1.730    1.332
+top's own cells       3.831    3.439
+====================  =======  =======
+
+Power of the tile by kind (power breakdown of the tally).
+
+========  ============  =========  ===========  ========
+kind      cells before  mW before  cells after  mW after
+========  ============  =========  ===========  ========
+register  4182          2.430      4182         2.433
+clock     946           1.478      931          1.454
+repeater  1790          0.716      1823         0.720
+port      335           0.099      335          0.089
+hold      3542          0.347      609          0.201
+logic     15048         2.500      15048        2.503
+macro     0             0.000      0            0.000
+========  ============  =========  ===========  ========
+
+Power of the top's own cells by kind (power breakdown of the tally).
+
+========  ============  =========  ===========  ========
+kind      cells before  mW before  cells after  mW after
+========  ============  =========  ===========  ========
+register  2594          1.203      2594         1.209
+clock     583           0.897      578          0.899
+repeater  432           0.199      429          0.200
+port      3139          1.222      3139         0.910
+hold      2344          0.208      864          0.120
+logic     3633          0.101      3633         0.102
+macro     16            0.000      16           0.000
+========  ============  =========  ===========  ========
+
+Power of the tile by unit in mW (power breakdown of the tally).
+
+==================  ======  =====
+unit                before  after
+==================  ======  =====
+u_control           0.186   0.189
+u_weight_port       0.886   0.883
+u_codebook          0.127   0.127
+u_lookup            0.345   0.345
+g_row[0].u_mac_row  0.654   0.654
+g_row[1].u_mac_row  0.646   0.649
+g_row[2].u_mac_row  0.639   0.640
+g_row[3].u_mac_row  0.655   0.655
+g_row[4].u_mac_row  0.644   0.646
+u_drain             0.098   0.098
+clock               1.460   1.436
+repeater            0.716   0.720
+port                0.099   0.089
+hold                0.347   0.201
+physical            0.000   0.000
+unattributed        0.068   0.068
+==================  ======  =====
+
+Hold buffers by level and by the path class they serve (hold buffer classes of the final databases).
+
+=============================  ============  =====
+level and class                before        after
+=============================  ============  =====
+tile, from port to data        not recorded  552
+tile, from port to mixed       not recorded  12
+tile, from port to scan input  not recorded  26
+tile, internal to data         not recorded  3
+tile, internal to scan input   not recorded  16
+tile, total                    3542          609
+top, control data              not recorded  507
+top, control logic             not recorded  214
+top, control scan              not recorded  93
+top, scan                      not recorded  47
+top, several                   not recorded  3
+top, total                     2344          864
+=============================  ============  =====
+
+Worst slack in ps by level, mode and corner (sign-off).
+
+=====  =====  ======  ============  ===========  ===========  ==========
+level  mode   corner  setup before  hold before  setup after  hold after
+=====  =====  ======  ============  ===========  ===========  ==========
+tile   func   SS      +5.3          +29.0        +5.2         +11.1
+tile   func   TT      +108.1        +18.4        +117.7       +9.4
+tile   func   FF      +153.6        +5.8         +160.6       +6.4
+tile   shift  SS      +5455.3       +29.0        +5461.0      +11.1
+tile   shift  TT      +5612.7       +18.4        +5626.2      +9.4
+tile   shift  FF      +5700.6       +5.8         +5712.8      +6.4
+top    func   SS      +121.3        +29.3        +127.7       +32.1
+top    func   TT      +220.6        +16.2        +224.1       +17.5
+top    func   FF      +270.9        +6.3         +272.4       +7.5
+top    shift  SS      +768.4        +29.3        +770.9       +32.1
+top    shift  TT      +850.0        +16.2        +850.1       +17.5
+top    shift  FF      +891.6        +6.3         +891.9       +7.5
+=====  =====  ======  ============  ===========  ===========  ==========
+
+Cells, area, Vt mix, leakage and IR drop (sign-off, tallies and project checks).
+
+=====  =============================  =======  =======
+level  figure                         before   after
+=====  =============================  =======  =======
+tile   synthesized cells              20675    20675
+tile   placed cells                   25843    22928
+tile   registers                      4182     4182
+tile   cell area (um2)                3888.3   3673.9
+tile   width (um)                     45.792   45.792
+tile   height (um)                    112.860  112.860
+tile   outline area (um2)             5168.1   5168.1
+tile   utilization (%)                76.2     72.0
+tile   static IR drop (%)             0.39     0.37
+tile   cells SLVT (%)                 0.5      0.5
+tile   cells RVT (%)                  99.0     99.1
+tile   leakage at TT (uW, estimate)   5.4      5.0
+top    synthesized cells              6730     6730
+top    placed cells                   12725    11237
+top    registers                      2594     2594
+top    cell area (um2)                1907.1   1799.3
+top    width (um)                     842.940  842.940
+top    height (um)                    115.560  115.560
+top    outline area (um2)             97410.1  97410.1
+top    utilization (%)                87.7     87.6
+top    static IR drop (%)             1.34     1.12
+top    cells SLVT (%)                 1.2      1.3
+top    cells RVT (%)                  96.2     95.8
+top    leakage at TT with tiles (uW)  98.2     90.9
+=====  =============================  =======  =======
+
+Routed clock tree of the top before any ECO round in ps (clock tree check).
+
+===============================  ======  =====
+figure                           before  after
+===============================  ======  =====
+tile pin spread at SS            3.2     3.2
+tile pin spread at FF            2.7     2.7
+control region less tiles at SS  +5.6    +10.9
+control region less tiles at FF  +4.1    +6.6
+===============================  ======  =====
+
+
+
+6. Not Run
 ==========
 
-The top's second func ECO round, final stage, views, sign-off and project
-checks had not run when this record was written, so the slice's power, the
-top's port buffer power, the top's final hold buffer count and the flat and
-model timing of the final layout are not known. The tile's port budgets
-were measured on the routed top before its ECO rounds (tile-budgets-3).
+The model timing check has not been run on the candidate's top. The tile's
+port budgets were measured on the routed top before its ECO rounds
+(tile-budgets-3), not on the final top.
