@@ -70,9 +70,10 @@ byte:
    whitby_top/whitby_top.lef   whitby_top_func_SS.sdc
 
 The candidate's top passed sign-off with its record written (SIGNOFF PASS
-whitby_top, 29 checks, record-top-4), and its scan shift check, the
-other project checks that ran on it and its tallies are in ``runs/hold-recovery-1.rst``, with the
-tables of ``runs/compare.py`` against release-2.
+whitby_top, 29 checks, record-top-4). Its scan shift check, the other
+project checks that ran on it and its tallies are in
+``runs/hold-recovery-1.rst``, with the tables of ``runs/compare.py`` against
+release-2.
 
 4. Open
 =======
