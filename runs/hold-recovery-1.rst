@@ -370,9 +370,19 @@ control region less tiles at FF  +4.1    +6.6
 
 
 
-6. Not Run
+6. Timing Models
+================
+
+``make check-model-timing`` on the same build gave MODEL PASS. Every view of
+both levels reads sign-off's worst setup and hold slack in each mode and
+corner within 0.001 ps, and the most optimistic arc of each level's model
+against its netlist with the SPEF is +0.72 ps for the tile (``res_data[24]``,
+clock-to-output early at SS, 80 ps clock slew, 100 ps input slew, 30 fF)
+and -0.06 ps for the top (``rst_n``, setup at FF), against the limit of
++2.0 ps. Release 1.1 read +0.90 and -0.09 ps.
+
+7. Not Run
 ==========
 
-The model timing check has not been run on the candidate's top. The tile's
-port budgets were measured on the routed top before its ECO rounds
-(tile-budgets-3), not on the final top.
+The tile's port budgets were measured on the routed top before its ECO
+rounds (tile-budgets-3), not on the final top.
