@@ -100,3 +100,5 @@ hold-recovery-1,top,eco func,126.7,0.0,6.5,,0,,a9a85f6
 hold-recovery-1,top,eco shift,770.9,0.0,6.5,,0,,a9a85f6
 record-top-4,top,signoff,127.7,0.0,7.5,0,0,1799.3,c56de5f
 hold-recovery-1,top,final,127.7,0.0,7.5,,0,1799.3,c56de5f
+release-3,tile,signoff,5.2,0.0,6.4,,0,3673.9,c07bbb0
+release-3,top,signoff,127.7,0.0,7.5,0,0,1799.3,c07bbb0
