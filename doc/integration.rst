@@ -16,8 +16,8 @@ on ``ring_clk`` (200 MHz, asynchronous to ``clk``). Every port is registered
 at the slice's side, except that a ring byte passes through the node's logic
 on its way to the forwarding register. The port protocols and the reset
 rules are specified in Whitby-GEMM Ports and Registers. Every figure below
-belongs to release 1.1, built and signed off from a clean checkout in run
-release-2 (commit ``a79702b``), and is read from its sign-off
+belongs to release 1.2, built and signed off from a clean checkout in run
+release-3 (commit ``c07bbb0``), and is read from its sign-off
 reports, its tallies, its project checks and its views, unless another run
 is named. Release 1.0 (commit ``c7ad447``, run release-1) handed over one
 SDC view per mode, read at SS, a strip of 911.952 um and a tile of 50.220
@@ -98,21 +98,20 @@ input slew and load that the top presents. A positive figure is optimistic.
 Model       Setup at SS           Hold at FF            Clock-to-output,
                                                         SS and FF
 =========== ===================== ===================== =====================
-whitby_tile +0.15                 +0.02                 +0.90
-whitby_top  -0.09                 -1.17                 -0.76
+whitby_tile +0.07                 +0.03                 +0.72
+whitby_top  -0.09                 -0.85                 -0.57
 =========== ===================== ===================== =====================
 
-The tile's +0.90 ps is its early clock-to-output at a 30 fF load. Above
+The tile's +0.72 ps is its early clock-to-output at a 30 fF load. Above
 about 50 fF its early clock-to-output read up to 3 ps optimistic on the
 views of signoff-top-10 (run record model-timing-1). With the constraints'
-BUFx4 drivers the models read up to 2.9 ps (tile) and 12.0 ps (top)
+BUFx4 drivers the models read up to 7.8 ps (tile) and 12.1 ps (top)
 pessimistic at SS. The models were written from the func constraints, so
 the shift mode is not modelled and must be timed on the netlists and SPEF.
 Flat timing of the slice, with the tiles read from their netlists and SPEF,
-gives setup +5.96 ps at SS in func, on a path inside tile 0, and hold
-+6.25 ps at FF in both modes, in the control region's activation buffer,
-where no path inside a tile is among the 20 worst (all above +13.4 ps). The
-slice's ports keep +121.25 ps and +10.37 ps.
+gives setup +5.21 ps at SS in func and hold +6.57 ps at FF in both modes,
+each on a path inside a tile and equal to the tile's own sign-off figure
+read alone. The slice's ports keep +127.65 ps and +7.98 ps.
 
 The port budgets count from the register nearest the mean clock arrival at
 the level's registers, which sign-off picks again at every corner. Each SDC
@@ -136,7 +135,8 @@ whitby_top  FF     ring_clk ``u_ring_regs.layer_q[56]$_SDFFE_PN0P_/CLK``
 The model timing check times every view on its level's netlist with the
 SPEF of its corner, the top with the tiles by their models as at sign-off,
 and fails where the worst setup or hold slack reads more than 0.05 ps better
-than sign-off's figure for the same level, mode and corner. Each view of release-2 reads exactly sign-off's worst setup and hold slack, to the
+than sign-off's figure for the same level, mode and corner. Each view of
+release-3 reads exactly sign-off's worst setup and hold slack, to the
 0.001 ps of its report, at SS, TT and FF in both modes.
 
 A view read at another corner counts from a register that sign-off does not
@@ -151,10 +151,10 @@ three func views of a level give one model.
 Some figures rest on estimates. Leakage comes from the kit's TT
 Liberty without temperature or IR correction. The IR figures feed each bump
 as points on the M9 straps under its pad, with an ideal supply behind them.
-The power that sign-off reports, 124.96 mW at TT for the workload (7.571 mW
+The power that sign-off reports, 121.84 mW at TT for the workload (7.400 mW
 for each tile), comes from a simulation without cell delays and leaves out
-glitch power. The tally puts the slice's leakage at TT at 98.2 uW, of which
-each tile has 5.4 uW after its Vt recovery (14.0 uW before).
+glitch power. The tally puts the slice's leakage at TT at 90.9 uW, of which
+each tile has 5.0 uW after its Vt recovery (13.7 uW before).
 
 3. Outline, Pins and Layers
 ===========================
@@ -297,15 +297,15 @@ below.
 ========== ========= ====================== ======================
 Level      Share     VDD                    VSS
 ========== ========= ====================== ======================
-tile       0.5%      0.39% (2.75 mV)        0.38% (2.66 mV)
-top        2.5%      1.29% (9.02 mV)        1.34% (9.36 mV)
-sum        3.0%      1.68%                  1.72%
+tile       0.5%      0.36% (2.51 mV)        0.37% (2.58 mV)
+top        2.5%      1.12% (7.86 mV)        1.05% (7.32 mV)
+sum        3.0%      1.48%                  1.42%
 ========== ========= ====================== ======================
 
 The analysis holds the supply ideal at the bumps, so nothing of the 3% is
 left to the chip. The drop in the package, the bumps and any chip wiring
 ahead of them belongs to the chip's own budget and adds to these figures.
-The slice uses 1.7% of its 3%.
+The slice uses 1.5% of its 3%.
 
 4.4 Power
 ---------
@@ -313,8 +313,8 @@ The slice uses 1.7% of its 3%.
 Release 1.1 gates the clock of the tile's weight FIFO entries and holding
 registers and holds its codebook and index data paths still (Whitby-GEMM
 Specification, section 8). Sign-off's power of the tile at TT on the
-workload is 7.571 mW against 11.231 mW in release 1.0 (release-2 and
-release-1). The table below gives both by kind, from the tally's breakdown
+workload was 7.571 mW in release 1.1 against 11.231 mW in release 1.0
+(release-2 and release-1). The table below gives both by kind, from the tally's breakdown
 of each sign-off power table (mW).
 
 =========================== ================ ================
@@ -332,8 +332,10 @@ total                       11.231           7.571
 The tile's power follows its activity. The workload keeps every FIFO ahead
 of its vectors and sends random data in cycles without a word, and a layer
 stream with fewer valid vectors or more codebook swaps moves these figures.
-The slice draws 124.96 mW, 16 tiles at 7.571 mW and 3.83 mW in the
-top's own cells, against 183.28 mW in release 1.0.
+In release 1.2 the tile draws 7.400 mW (release-3), with 609 hold buffers at
+0.201 mW against release 1.1's 3,542 at 0.347 mW. The slice draws
+121.84 mW, 16 tiles at 7.400 mW and 3.44 mW in the top's own cells, against
+124.96 mW in release 1.1 and 183.28 mW in release 1.0.
 
 5. Clocks
 =========
@@ -369,19 +371,19 @@ its early and late arrival.
 ============================================ ======================== ========================
 Point                                        SS mean (min to max)     FF mean (min to max)
 ============================================ ======================== ========================
-tile clock pins                              250.0 (248.8 to 252.1)   153.6 (152.6 to 155.3)
-tile registers, from the tile's clock pin    257.1                    141.0
-tile registers, from the slice's clock pin   507.1                    294.5
-top's registers on clk                       512.8 (443.7 to 537.9)   298.6 (260.6 to 313.0)
-top's port registers on clk, from that mean  at most 22.1             at most 12.1
-registers on ring_clk                        185.7 (142.0 to 191.5)   99.5 (76.9 to 103.1)
+tile clock pins                              250.1 (248.8 to 252.1)   153.6 (152.6 to 155.3)
+tile registers, from the tile's clock pin    253.7                    139.7
+tile registers, from the slice's clock pin   503.7                    293.2
+top's registers on clk                       514.6 (444.8 to 540.5)   299.6 (260.9 to 316.7)
+top's port registers on clk, from that mean  at most 24.2             at most 15.5
+registers on ring_clk                        183.2 (140.0 to 187.1)   98.2 (76.2 to 100.8)
 ============================================ ======================== ========================
 
 The 16 tile clock pins lie within 3.2 ps of each other at SS and 2.7 ps at
-FF, and the top's registers on ``clk`` arrive 5.6 ps (SS) and 4.1 ps (FF)
+FF, and the top's registers on ``clk`` arrive 10.8 ps (SS) and 6.4 ps (FF)
 after the tiles' registers. For the chip's clock tree the slice is one sink
-on ``clk`` with about 507 to 513 ps of insertion delay at SS (295 to 299 ps
-at FF), and one on ``ring_clk`` with about 186 ps (100 ps).
+on ``clk`` with about 504 to 515 ps of insertion delay at SS (293 to 300 ps
+at FF), and one on ``ring_clk`` with about 183 ps (98 ps).
 
 5.3 Port Budgets
 ----------------
@@ -511,7 +513,7 @@ the next node of the chip's ring, on the same ``ring_clk``.
 9. Known Weaknesses
 ===================
 
-The points below are open in release 1.1 and bear on integration.
+The points below are open in release 1.2 and bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -519,9 +521,9 @@ The points below are open in release 1.1 and bear on integration.
 
    * - Weakness
      - Effect on integration
-   * - The tile keeps +5.3 ps of setup at SS and +5.8 ps of hold at FF
-       alone, and read flat in the slice its paths keep +5.96 ps of setup
-       and more than +13.4 ps of hold.
+   * - The tile keeps +5.2 ps of setup at SS and +6.4 ps of hold at FF
+       alone, and read flat in the slice its paths keep +5.21 ps of setup
+       and +6.57 ps of hold.
      - Clock uncertainty or derate that the chip adds beyond the slice's
        own (section 5.1) is taken from these margins inside the tiles, where
        it cannot be repaired from outside the macro.
