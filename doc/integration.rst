@@ -121,15 +121,15 @@ and in shift. The registers of the release layout are below.
 =========== ====== ======== ==========================================================
 Level       Corner Clock    Reference register
 =========== ====== ======== ==========================================================
-whitby_tile SS     clk      ``u_weight_port.entry[1101]$_DFF_P_/CLK``
-whitby_tile TT     clk      ``codebook[505]$_DFF_P_/CLK``
-whitby_tile FF     clk      ``u_weight_port.entry[832]$_DFF_P_/CLK``
-whitby_top  SS     clk      ``u_act_input.pin_data_q[42]$_DFF_P_/CLK``
-whitby_top  SS     ring_clk ``u_ring_regs.layers_q[19]$_SDFF_PN0_/CLK``
-whitby_top  TT     clk      ``u_act_input.pin_data_q[42]$_DFF_P_/CLK``
-whitby_top  TT     ring_clk ``u_ring_regs.stalls_q[5]$_SDFF_PN0_/CLK``
+whitby_tile SS     clk      ``g_row[1].u_mac_row.g_slot[2].single_q[2]$_DFF_P_/CLK``
+whitby_tile TT     clk      ``u_weight_port.entry[815]$_DFF_P_/CLK``
+whitby_tile FF     clk      ``u_weight_port.entry[263]$_DFF_P_/CLK``
+whitby_top  SS     clk      ``u_reset.u_core_sync.stage1_q$_DFF_P_/CLK``
+whitby_top  SS     ring_clk ``u_ring_regs.layer_q[10]$_SDFFE_PN0P_/CLK``
+whitby_top  TT     clk      ``u_act_input.pin_data_q[55]$_DFF_P_/CLK``
+whitby_top  TT     ring_clk ``ring_write_data[4]$_DFFE_PP_/CLK``
 whitby_top  FF     clk      ``u_act_input.pin_data_q[32]$_DFF_P_/CLK``
-whitby_top  FF     ring_clk ``u_ring_regs.layer_q[56]$_SDFFE_PN0P_/CLK``
+whitby_top  FF     ring_clk ``u_ring_regs.layer_q[48]$_SDFFE_PN0P_/CLK``
 =========== ====== ======== ==========================================================
 
 The model timing check times every view on its level's netlist with the
