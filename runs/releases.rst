@@ -5,8 +5,8 @@ releases : release history of Whitby-GEMM
 Each release of Whitby-GEMM is built from a fresh clone into an empty build
 folder with ``make signoff SIGNOFF_FLAGS=--release``, which signs off both
 levels under the release bars and runs every check of the project's own. The
-releases are below, and the run records release-1 and release-2 hold each
-run's reports, timeline and figures.
+releases are below, and the run records release-1, release-2 and release-3
+hold each run's reports, timeline and figures.
 
 ======= =========== =========== ============================ ==========================================
 Release Commit      Run         Wall time                    Sign-off
@@ -14,7 +14,37 @@ Release Commit      Run         Wall time                    Sign-off
 1.0     ``c7ad447`` release-1   4 h 36 min                   SIGNOFF PASS, tile 28 and top 30 checks
 1.1     ``a79702b`` release-2   5 h 45 min, in four starts   SIGNOFF PASS, tile 28 checks at
                                                              ``a79702b``, top 30 at ``7f4b14f``
+1.2     ``c07bbb0`` release-3   6 h 41 min, in one start     SIGNOFF PASS, tile 27 and top 29 checks
+                                                             (lock not applicable in the clone)
 ======= =========== =========== ============================ ==========================================
+
+0. Release 1.2
+==============
+
+Release 1.2 recovers the hold buffers and power that release 1.1 spent on
+hold, at their causes, with the RTL unchanged. Run hold-recovery-1 built the
+candidate and run release-3 rebuilt it byte for byte from a fresh clone;
+``runs/release-3.rst`` sets its figures beside release 1.1's.
+
+Changes, each in the Whitby-GEMM Specification where it names a section:
+
+- Scan chains ordered by clock branch and by placement inside a branch, at
+  both levels, with the crossings counted by the floorplan check (section 8).
+- The tile tree's padding delay buffers trimmed where a group lies more than
+  half a buffer after the mean arrival (section 13).
+- The tile's ECO reads each corner in a session of its own, with a hold
+  margin of 6 ps and a setup margin of 5 ps (section 14.3).
+- The tile's port nets run only from the pin to the buffer beside it.
+- The top's tree and global route stages leave the hold of the tile weight
+  inputs to the first func ECO round, on the routed wires.
+- Tile hold classes and the top's hold trace are written by the flow, and
+  ``runs/compare.py`` sets them side by side.
+
+Figures against release 1.1: tile hold buffers 609 against 3,542, top hold
+buffers 864 against 2,344, tile power 7.400 against 7.571 mW, top port
+buffers 0.910 against 1.222 mW, slice power 121.84 against 124.96 mW. The
+open points are in the README's known weaknesses.
+
 
 1. Release 1.1
 ==============
