@@ -18,7 +18,7 @@ Release Commit      Run         Wall time                    Sign-off
                                                              (lock not applicable in the clone)
 ======= =========== =========== ============================ ==========================================
 
-0. Release 1.2
+1. Release 1.2
 ==============
 
 Release 1.2 recovers the hold buffers and power that release 1.1 spent on
@@ -46,7 +46,7 @@ buffers 0.910 against 1.222 mW, slice power 121.84 against 124.96 mW. The
 open points are in the README's known weaknesses.
 
 
-1. Release 1.1
+2. Release 1.1
 ==============
 
 Release 1.1 recovers power in the tile with the timing, the outline and every
@@ -57,7 +57,7 @@ the specification's goals of 9.5 mW and 156 mW. The RTL is frozen at commit
 check with the bench from then on. Every figure in the README's table of
 targets and results is release-2's.
 
-1.1 Release Run
+2.1 Release Run
 ---------------
 
 The release run (release-2) built commit ``a79702b`` from a fresh clone into
@@ -93,7 +93,7 @@ recorded figures, the layout pictures and the labels of ``runs/compare.py``,
 nothing that the build reads. ``make ci`` passed from fresh clones of
 ``8e37b15`` and ``a79702b`` with an empty HOME (release-2).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Release 1.1 brought the changes below over release 1.0.
@@ -132,7 +132,7 @@ Release 1.1 brought the changes below over release 1.0.
 - The top's extra hold buffers of the first rebuild were traced to the tile
   weight pins (top-hold-buffers-1). No fix was applied.
 
-1.3 Open Points
+2.3 Open Points
 ---------------
 
 The points below are open in release 1.1. They were found by the runs, the
@@ -212,7 +212,7 @@ check, and ``signoff/pending`` is empty.
   and 12 threads gave databases identical to the stored one (eco-shift-1).
   The release runs' rounds ran through.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit ``c7ad447``, built and signed off from a clean checkout
@@ -222,7 +222,7 @@ It is rebuilt from a fresh clone of that commit, with ``build/`` pointing at
 an empty folder, by the same command. Its figures are in run record
 release-1 and, set against release 1.1's, in run record release-2.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The closure work that release 1.0 brought after the first signed-off layouts
