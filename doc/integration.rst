@@ -399,22 +399,32 @@ no earlier than the reference register's clock arrival. The weight and
 drain inputs run straight to the tiles' pins, and the slice repairs their
 hold after routing, so a neighbour that launches earlier than that arrival
 takes the difference from the slice's hold slack below. Any skew between a neighbour's registers and the slice's port
-registers is spent from these budgets. The budgets and the slack that the
-slice keeps inside beyond them (``make tally`` on the views of each corner,
-func, setup at SS and hold at FF) are below.
+registers is spent from these budgets. The budgets and the slack in ps that
+the slice keeps inside beyond them (func, setup at SS and hold at FF) are
+below, from release 1.2's run records named under the table. A figure that
+release 1.2 did not record is marked missing.
 
-================ ============== ======= ======= ================= ==============
-Interface        Neighbour      Input   Output  Setup slack SS    Hold slack FF
-================ ============== ======= ======= ================= ==============
-weight ports     weight buffer  350 ps  350 ps  +139.99, +361.73  +10.85, +95.83
-result drains    vector unit    400 ps  400 ps  +240.40, +349.63  +23.87, +70.45
-activation input gather stage   550 ps  500 ps  +121.25, +277.73  +18.64, +67.71
-register ring    ring nodes     2.5 ns  2.5 ns  +1846.6, +2293.0  +10.37, +55.02
-================ ============== ======= ======= ================= ==============
+================ ============== ======= ======= ================== ==================
+Interface        Neighbour      Input   Output  Setup slack SS     Hold slack FF
+================ ============== ======= ======= ================== ==================
+weight ports     weight buffer  350 ps  350 ps  missing            +8.18 (inputs)
+result drains    vector unit    400 ps  400 ps  missing            missing
+activation input gather stage   550 ps  500 ps  missing            missing
+register ring    ring nodes     2.5 ns  2.5 ns  +1869.2 (lowest)   missing
+every port       all            -       -       +127.65 (lowest)   +7.98 (lowest)
+================ ============== ======= ======= ================== ==================
 
-Each slack pair gives the inputs first. The weight and result ports lead
-straight to the tiles' pins, so their slacks rest on the tile's timing model
-(section 2.1). The reset pins have no budget. In func they are bounded to
+The last row is the flat read of the final slice in run release-3
+(section 2.1): the lowest slack of the paths from every input and to every
+output, which that read does not give by interface. The ring's +1869.2 ps is
+the lowest setup slack of its paths in release 1.2's tally (run release-3).
+The weight inputs' +8.18 ps was read flat on release 1.2's routed top,
+before its ECO rounds (run hold-recovery-1). Until each interface's figures
+are recorded, a neighbour that launches early takes the difference from
++7.98 ps, the lowest hold slack of any port.
+
+The weight and result ports lead straight to the tiles' pins, so their
+slacks in the top's views rest on the tile's timing model (section 2.1). The reset pins have no budget. In func they are bounded to
 1.0 ns from the pin to their synchronizers, without a hold check.
 
 The neighbours must also match the slice's cycle timing. A vector reaches
@@ -506,8 +516,8 @@ short or run on never writes. ``ring_out_data`` is meaningless while
 Whitby-GEMM Ports and Registers, sections 11 and 12.
 
 Each ring port has 2.5 ns outside the slice, and a ring byte passes through
-the node's command and read-data logic inside, where it keeps 1.85 ns of
-setup slack at SS (section 5.3). The node's neighbours are the previous and
+the node's command and read-data logic inside, where it keeps at least
+1.87 ns of setup slack at SS (section 5.3). The node's neighbours are the previous and
 the next node of the chip's ring, on the same ``ring_clk``.
 
 9. Known Weaknesses
@@ -546,7 +556,9 @@ The points below are open in release 1.2 and bear on integration.
      - A layer stream with fewer valid vectors, more codebook swaps or
        glitches draws more than the figures of section 4.4.
    * - With a new codebook for every slice the bench measures 800 vectors
-       per 1,000 cycles against the port's limit of 842.
+       per 1,000 cycles against the port's limit of 842, with the
+       workload's weight buffer timing (Whitby-GEMM Specification,
+       section 6).
      - The sustained rate with changing codebooks is below one vector per
        cycle.
    * - DRC ran on a sample of windows and LVS without device extraction

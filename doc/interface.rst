@@ -345,8 +345,8 @@ register and the counter decreases by one. ``res_valid`` is then high for one
 cycle in the next cycle with the word on ``res_data``. The registers are free
 from the cycle after the last word is loaded. With credits at hand, the rows of
 a last vector at S0 in cycle t appear on ``res_valid`` in cycles t+7 to
-t+6+ROWS (t+11). ``res_data`` changes only with a sent word and is unknown
-before the first one.
+t+6+ROWS (t+11). ``res_data`` is unknown from a reset until the first word
+after it, and otherwise changes only with a sent word.
 
 A ``res_credit`` pulse in cycle x adds one to the counter at the end of cycle
 x+1, so it can be spent by a word on ``res_valid`` in cycle x+3 at the
@@ -361,23 +361,27 @@ cycle F + CREDIT_WAIT of its own reset.
 10.1 Layers
 -----------
 
-The sequencer is idle until the core's run enable is 1. It then walks the
-layer table and takes the entry's length field plus one vectors from the
-activation stream for each layer. A layer starts in the cycle in which the
-previous layer's last vector is committed, or in the first advancing cycle in
-which an idle sequencer sees the run enable at 1. At that start the sequencer
-takes the entry's length and swap flag and the value of COUNT, and they hold
-for the whole layer. The first layer of a run uses entry 0. A later layer
-uses entry 0 when the previous entry is at or beyond the COUNT value taken at
-the previous entry's start, and otherwise the entry after the previous one. A
-value applied to the core in the same cycle as a layer start is used from the
-next layer start.
+The sequencer is idle until the core's run enable is 1. It then walks the layer
+table and takes the entry's length field plus one vectors from the activation
+stream for each layer. A layer starts in the cycle in which the previous
+layer's last vector is committed, or in the first advancing cycle in which an
+idle sequencer sees the run enable at 1. Its first vector is committed in the
+next advancing cycle at the earliest. At that start the sequencer takes the
+entry's length and swap flag and the value of COUNT, and they hold for the
+whole layer. The first layer of a run uses entry 0. A later layer uses entry 0
+when the previous entry is at or beyond the COUNT value taken at the previous
+entry's start, and otherwise the entry after the previous one. A value applied
+to the core in the same cycle as a layer start is used from the next layer
+start.
 
 The run enable is examined at every layer start. If it is 0 there, the
 sequencer stops, and it starts again from entry 0 when the run enable is next
-1. A layer that has started is always issued in full, and its results are sent.
-The sequencer is running (STATUS bit 1) from the start of its first layer to
-the layer start at which it stops.
+1. The neighbours keep one stream across a stop and a later start, so entry 0
+then takes the vectors after the last layer issued. The ring cannot time a
+stop to a given layer, and LAYERS gives the layers issued. A layer that has
+started is always issued in full, and its results are sent. The sequencer is
+running (STATUS bit 1) from the cycle after the start of its first layer up to
+and including the layer start at which it stops.
 
 10.2 Issue Slots
 ----------------
@@ -392,7 +396,9 @@ length from one vector are therefore legal.
 
 The first valid vector of a layer with the swap flag is marked swap. It is
 committed only when every tile's ``cb_full`` has been accepted, and after a
-swap a tile's ``cb_full`` is accepted again only once it has been seen low.
+swap a tile's ``cb_full`` is accepted again only once it has been seen low. A
+swap vector is committed no earlier than two cycles after the cycle in which
+the last tile's ``cb_full`` is high at its pin.
 
 11. Register Ring
 =================
@@ -482,12 +488,13 @@ Address  Name      Access Bits   Reset Meaning
 0x0F     BUBBLES   RO     31:0   0     snapshot of bubble cycles
 ======== ========= ====== ====== ===== ==========================================================
 
-STATUS bits 0 and 1 are the core's levels synchronized into the ring domain,
-so they lag the core by up to three ``ring_clk`` cycles. Their synchronizers
-reset to 1, so that the ring side never takes a reset value for a stopped or
-absent core, and they read the core's levels from cycle F+2 of a ring
-reset. Bit 2 reads 1 after a ring reset until the replay of
-section 13.2 has completed.
+STATUS bits 0 and 1 are the core's levels synchronized into the ring domain, so
+they lag the core by up to three ``ring_clk`` cycles. Bit 0 follows a core
+register that is 0 from the cycle after the core reset is first active and 1
+from cycle F+1. Their synchronizers reset to 1, so that the ring side never
+takes a reset value for a stopped or absent core, and they read the core's
+levels from cycle F+2 of a ring reset. Bit 2 reads 1 after a ring reset until
+the replay of section 13.2 has completed.
 
 13. Configuration Transfer and Replay
 =====================================
@@ -523,11 +530,13 @@ again the marked registers are sent with CONTROL last, so after a core reset
 the core receives the whole table before the run enable.
 
 After a ring reset every configuration register holds 0. The first transfer
-then carries CONTROL = 0. When that handshake has completed the ring side waits
-until STATUS bit 1 reads 0, then marks every configuration register and sends
-them, CONTROL last. Registers written meanwhile are sent in the same replay
-with their new values. The running core therefore finishes its layer, stops at
-the boundary, and never runs a layer from the cleared table.
+then carries CONTROL = 0, unless STATUS bit 0 reads 0 first. When that
+handshake has completed the ring side waits until STATUS bit 1 reads 0, marks
+every configuration register in the first ring cycle in which the handshake is
+idle and STATUS bit 1 reads 0, and sends them, CONTROL last. Registers written
+meanwhile are sent in the same replay with their new values. The running core
+therefore finishes its layer, stops at the boundary, and never runs a layer
+from the cleared table.
 
 14. Snapshot and Counters
 =========================
@@ -535,14 +544,14 @@ the boundary, and never runs a layer from the cleared table.
 The core keeps the four counters below, 32 bits wide, wrapping, and cleared by
 the core reset.
 
-============ =================================================================
+============ ============================================================================================
 Counter      Counts
-============ =================================================================
+============ ============================================================================================
 VECTORS      valid slots entering the issue register
 LAYERS       vectors marked last entering the issue register
 STALLS       cycles in which the freeze is in effect in the sequencer
-BUBBLES      advancing cycles in which the running sequencer issues a bubble
-============ =================================================================
+BUBBLES      advancing cycles in which a bubble enters the issue register while the sequencer is running
+============ ============================================================================================
 
 A write to SNAPSHOT raises STATUS bit 3 and a four-phase request to the core.
 The core copies the four counters at one edge into a held set and raises its
@@ -551,7 +560,8 @@ synchronized acknowledge and drops the request, and STATUS bit 3 falls in the
 cycle after that copy. When STATUS bit 3 reads 0 the four registers hold one
 consistent snapshot. A write to SNAPSHOT while a snapshot is under way starts
 one more after it, and writes while one is already waiting to start are merged
-into it. A snapshot withdrawn by a core reset runs again after the core is up.
+into it. Bit 3 stays 1 until no snapshot is under way or waiting. A snapshot
+withdrawn by a core reset runs again after the core is up.
 
 15. Resets
 ==========
@@ -579,7 +589,8 @@ ring_rst_n   4 ring_clk   cycle a+2    cycle f+2
 
 Here the pin is first sampled low at the end of cycle a, and the domain's
 registered outputs take their reset values from the cycle after the reset is
-first active. Both clocks must run while either reset is low.
+first active. Both clocks must run while either reset is low. Either may stop
+while both resets are high, and the handshakes wait for it.
 
 ``rst_n`` is shared with the weight buffer, the vector unit and the gather
 stage, which clear their credit counters and restart at the first vector of
@@ -629,8 +640,8 @@ The two resets may be applied and released in any order, overlapping or not,
 each for at least its own minimum length. Each domain ends in the state that
 its own reset gives. The ring side sends nothing until STATUS bit 0 reads 1.
 The core then receives the cleared table and CONTROL = 0, preceded by a
-further CONTROL = 0 when the ring side leaves reset after the core, and stays
-idle until CONTROL is written with 1.
+further CONTROL = 0 when STATUS bit 0 reads 1 once the ring side is out of
+reset, and stays idle until CONTROL is written with 1.
 
 16. Test Ports
 ==============

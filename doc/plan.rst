@@ -232,13 +232,15 @@ spacing of last vectors that rule B needs   4              4
 spacing kept by the sequencer               LAST_SPACING   5
 cycles the holding registers are occupied   ROWS           5
 spacing without a hold                      ROWS + 4       9
-freeze cycles per layer end at spacing d    ROWS + 4 - d   4 at d = 5
+freeze cycles per layer end at spacing d    ROWS + 7 - d   7 at d = 5
 =========================================== ============== ==========
 
 A hold is raised when L2 reaches R1 while the registers are occupied, that is
-when d + 2 is at most ROWS + 5, and it then lasts ROWS + 4 - d cycles. Layers
-of 1 to ROWS + 3 vectors (1 to 8) are legal and pay these freezes. The earlier
-rule, which held only while a last vector was in S0 or S1 and counted registers
+when d + 2 is at most ROWS + 5, and it then lasts ROWS + 4 - d cycles in
+tile 0. The slice freezes ROWS + 7 - d cycles for d from LAST_SPACING to
+ROWS + 3, because tiles 1 to 3 take that vector into R1 before the freeze
+lands. Nothing changes from d = ROWS + 4 on. Layers of 1 to ROWS + 3 vectors
+(1 to 8) are legal and pay these freezes. The earlier rule, which held only while a last vector was in S0 or S1 and counted registers
 about to be loaded, released the hold after two cycles when one drain was
 blocked and deadlocked two short layers five slots apart, and is not used.
 
@@ -263,13 +265,14 @@ workload run measures this as ``vectors_per_kcycle`` against the target of
 
 When every 80 x 256 slice brings its own codebook, each weight port carries 32
 weight words and CB_WORDS codebook words per slice at one word per cycle. The
-slice then streams 32 vectors in 32 + 6 = 38 cycles (0.84 vectors per cycle),
-unless the weight buffer can send the codebook in gaps of the activation
-stream. The swap loop is shorter than that. Tile 15 reports a full shadow about
-32 slots after the swap is committed, for a weight buffer that answers codebook
-credits in five cycles. The workload run records this figure as
-``vectors_per_kcycle_swapping``, which is not a target. No fix is possible
-within the stated port width.
+port therefore bounds the slice at 32 vectors in 32 + 6 = 38 cycles (842
+vectors per 1,000 cycles), unless the weight buffer can send the codebook in
+gaps of the activation stream. No fix of that bound is possible within the
+stated port width. The slice does not reach it. The workload run records 800
+vectors per 1,000 cycles as ``vectors_per_kcycle_swapping``, which is not a
+target, with the workload's weight buffer timing: each credit is used in the
+next cycle, and a codebook word goes ahead of waiting weight words at most
+every fourth cycle.
 
 7. Clocks and Modes
 ===================
@@ -599,7 +602,7 @@ power only.
 The tile grid uses M1 and M2 rails and M5 straps. The top adds M6 and M7 straps
 that drop onto the tile straps, and a mesh on M8 and M9. Supply enters on M9
 from bumps with each rail on a 50 um pitch, VDD and VSS alternating on a 35 um
-grid. On the strip that grid holds three rows of 26 bumps, 39 per rail, each
+grid. On the strip that grid holds three rows of 24 bumps, 36 per rail, each
 serving about 2,700 um2. The top's IR analysis feeds each bump as pad-width
 source points on M9 straps of at least 1.6 um. The bump map is stated to chip
 integration.
