@@ -516,9 +516,9 @@ short or run on never writes. ``ring_out_data`` is meaningless while
 Whitby-GEMM Ports and Registers, sections 11 and 12.
 
 Each ring port has 2.5 ns outside the slice, and a ring byte passes through
-the node's command and read-data logic inside, where it keeps at least
-1.87 ns of setup slack at SS (section 5.3). The node's neighbours are the previous and
-the next node of the chip's ring, on the same ``ring_clk``.
+the node's command and read-data logic inside, where it keeps the
+setup slack at SS that section 5.3 gives. The node's neighbours are the previous
+and the next node of the chip's ring, on the same ``ring_clk``.
 
 9. Known Weaknesses
 ===================

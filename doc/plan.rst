@@ -619,7 +619,7 @@ top      2.5%     15.8 mV    0.7 to 1.0% (pad-width sources), 1.4 to 2.0% (point
 
 The top's estimate scales the kit's recorded 1.3% for pad-width sources (2.7%
 for point sources) at 50 um per rail and 1.6 W/mm2 to this design's estimated
-0.8 to 1.2 W/mm2, that is 84 to 126 mW over the 0.105 mm2 die. Both estimates
+0.8 to 1.2 W/mm2, that is 78 to 117 mW over the 0.0974 mm2 die. Both estimates
 are replaced by the IR checks of each level.
 
 13. Clock Tree and Long Wires
